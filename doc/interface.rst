@@ -342,12 +342,13 @@ until 6 cycles after its rise at the latest.
 During reset, ``desc_ready``, ``resp_valid``, ``copy_valid`` and
 ``copy_link_up`` are low and ``copy_credit`` is ignored. A descriptor or read
 that was in flight when ``rst_n`` fell is lost, and no response is returned for
-it.
+it. Copies that left before reset reached the slice stand, and the remaining
+copies of that descriptor are not sent.
 
 After reset every partition clears its SRAM tables, all rows in parallel over
 256 cycles. ``desc_ready`` stays low until every partition has finished. The
-first descriptor is accepted no later than 300 cycles after the rise of
-``rst_n``.
+first descriptor is accepted, and every ``copy_link_up`` is high, no later than
+300 cycles after the rise of ``rst_n``.
 
 8 Ordering
 ==========

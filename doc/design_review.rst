@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+===============================
+BonettePass-MDF design review
+===============================
+
+1 Record
+========
+
+The plan was reviewed twice against the requirements, by readers who had no
+part in it. Each fault below was shown with a concrete case worked through the
+plan. Rows F1 to F9 come from the first review and rows R1 to R4 from the
+second. The fixes are part of the specification and of BonettePass-MDF
+interface, and each row names the testbench run or the sign-off step that
+covers it. High severity means that the block would give wrong results, hang
+or fail sign-off. Medium severity means a wrong figure or a check that would
+be lost.
+
+The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - At the planned depth of 16 the issue gate has no credit in hand on
+       single-copy traffic, because a credit can be spent again 16 cycles
+       after it is taken. One more register in the loop would cut the rate to
+       16/17 of full, 4.0 G copies/s against 4.25. At depth 8, traffic with
+       two copies per slice would fall short in the same way.
+     - high
+     - ``COPY_QUEUE_DEPTH`` is at least the loop length plus one, counted on
+       the final pipeline, and each register added to the loop raises the
+       floor. Within the floor and 24 the depth is set by the slice's cell
+       count (specification, section 4.1).
+     - ``workload``, with single-copy traffic and ``copy_rate_gcps`` of 4.25
+       or more
+   * - F2
+     - Reads R1 and R2 and a write W to the row of R2 arrive in that order.
+       If R2 waits for R1 and W passes it, R2 returns the new value. With
+       ``resp_ready`` low, a third read has nowhere to wait and stops all
+       forwarding.
+     - high
+     - Configuration packets stay in order, and a read is outstanding until
+       its response handshake. A configuration packet behind a waiting read
+       holds ``desc_ready`` low (interface, section 8.1).
+     - ``config_order``, with read, read and write to one row under
+       ``resp_ready`` low
+   * - F3
+     - Twelve copies to port 5 wait for link credits when the copy counter of
+       port 5 is cleared. The counter reads 12 after they leave, although all
+       twelve were queued before the clear.
+     - medium
+     - None in the logic, because the counter sits after the copy queue. The
+       counters count copies in the order in which they leave, and the
+       interface states this as an exception to the write order (section
+       8.2).
+     - ``backpressure``, with a clear while copies are queued
+   * - F4
+     - Registers with a reset value sit behind clock gates that only their
+       enable opens, and no enable is high in reset. From an all-ones start
+       the credit counters stay at 31 and the queues overfill. From all zeros
+       nothing is issued.
+     - high
+     - The local reset opens each clock gate whose bank has a reset value.
+     - ``reset`` at the minimum length, on RTL and on netlists from random
+       and all-ones starts, and the four-state simulation
+   * - F5
+     - The queue manager holds all credits of a link while this block alone
+       is reset. The slice restarts with a full credit count, sends that many
+       copies into a full buffer and stays that far ahead.
+     - high
+     - The link credit counter is zero after reset, and the queue manager
+       grants credits only after the rise of ``copy_link_up`` (interface,
+       section 6.3).
+     - ``reset_credits``, with credits held by the queue-manager model
+   * - F6
+     - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates.
+       The gated registers are untimed and shift hold is not repaired, while
+       sign-off times it. A false path on ``slice_id`` would also remove the
+       input bound that sign-off requires.
+     - medium
+     - The flow reads one SDC with ``scan_en`` free, and the sign-off modes
+       set it by case analysis. ``slice_id`` is timed with the station budget
+       and has no exception.
+     - Sign-off timing in ``shift`` at FF at each level, and the ``slice_id``
+       assertion in all bench runs
+   * - F7
+     - A 96 um slice over 84 um macros leaves a 12 um band, below the 14 um
+       row minimum, and the slice starts near 60%. Two slice rows and the
+       spine need 216 um in a 214 um outline, and the lookup starts at 45%.
+     - high
+     - The slice is 100 um tall, which leaves a 16 um band. The partitions and
+       the outline are sized from cell area, macros and halos (specification,
+       section 10), and trial synthesis replaces the figures.
+     - Utilization of each partition at the first placement, in the
+       floorplan check
+   * - F8
+     - The copy link and credit of a west-column slice cross about 130 um of
+       top-level wire and a port buffer, 125 to 160 ps at SS, but the plan
+       gave the top 130 ps and 100 ps. The one slice constraint set would fail
+       on the west instances.
+     - high
+     - The slice budgets are set by the west column, with 680 ps on the
+       copy-link outputs and 620 ps on ``copy_credit`` (specification, section
+       8.2).
+     - Flat timing across both levels, with the slack of each slice instance
+       recorded before and after the rebudget
+   * - F9
+     - A tall lookup cuts the west strip off from the spine. The clock branch
+       to the strip runs about 490 um (about 300 ps), and the return nets of
+       the credit loop take the same detour.
+     - medium
+     - The lookup stands at half height. The top regions beside it carry the
+       return nets and a named clock branch to the west strip, and the top
+       tree is balanced to that branch.
+     - Insertion and skew script on the routed top level, and the flat skew
+       over both levels
+   * - R1
+     - Holding ``scan_en`` at 1 in the shift sign-off SDC holds the SE pin of
+       each clock gate at 1. OpenSTA passes no edge through such a gate, so
+       the scan flops behind it get no setup or hold check in shift, and a
+       hold violation on the final layout would pass sign-off.
+     - high
+     - The shift SDC sets the value 1 on the SE pins of the scan flops only
+       and leaves the SE pins of the clock gates free. Sign-off then fails if
+       a scan flop has no clock.
+     - Sign-off timing in ``shift`` at SS and FF at each level
+   * - R2
+     - A read of an unused table, or a read with target 5 (all slices, which
+       is defined only for writes), gets no response. The read stays
+       outstanding, and the next configuration packet holds ``desc_ready`` low
+       for good.
+     - high
+     - Each read gets one response. The addressed partition returns zero for
+       unused tables and addresses, and the top level answers targets 5 and 7
+       itself (interface, section 3.2).
+     - ``config_order``
+   * - R3
+     - The plan let forwarding descriptors pass a configuration packet that
+       waits behind an outstanding read. A descriptor could then pass a write
+       and be copied to a port that the write had removed.
+     - high
+     - Only a read waits for an outstanding read, and only a waiting read can
+       be passed. Writes issue in order (interface, section 8.1).
+     - ``config_order``, with a port-mask write under a stalled response
+   * - R4
+     - A credit pulse for an old copy in the cycle in which ``copy_link_up``
+       rises is counted, and the queue manager then grants all its entries,
+       which is one credit too many.
+     - high
+     - The queue manager sends no credit until it has sampled
+       ``copy_link_up`` high, and the slice ignores credit pulses up to and
+       including the cycle of the rise (interface, section 6.3).
+     - ``reset_credits``, with credit pulses around the rise

@@ -1,0 +1,549 @@
+.. ==========================================================================
+.. spec.rst
+.. Specification, floorplan and clocking of the block
+.. ==========================================================================
+
+=================================
+BonettePass-MDF specification
+=================================
+
+1 Design
+========
+
+BonettePass-MDF is the TRILL multi-destination forwarder of one ingress
+pipeline, and the switch chip carries two of them. It accepts one 256-bit
+descriptor per cycle from the ingress parser, selects one of 8 distribution
+trees, checks the reverse path of transit frames and replicates each frame into
+128-bit copy descriptors. The copies leave on four credit links to the queue
+manager, one link for each group of 16 ports. Configuration packets use the
+descriptor port, and read data returns on a 64-bit response port. The ports,
+formats, tables and ordering rules are specified in BonettePass-MDF interface.
+
+The block is built on ASAP7 with one core clock (``clk``) of 941 ps. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The modes
+are functional (``func``) and scan shift (``shift``, 10 ns).
+
+1.1 Levels
+----------
+
+The design has three levels. The top level contains the intake, the
+configuration decoder, the issue gate, the result stations and the response
+collector. It holds the lookup partition once and the egress slice partition
+four times, both hardened. The levels and their planned sizes are listed below.
+
+============  ==============  ============================  =============  ========================================
+Level         Module          Instances                     Planned cells  SRAMs per instance
+============  ==============  ============================  =============  ========================================
+Top           ``mdf_top``     1                             14,000         none
+Lookup        ``mdf_lookup``  ``u_lookup``                  20,000         4 x fakeram7_256x34, 2 x fakeram_256x128
+Egress slice  ``mdf_slice``   ``u_slice0`` to ``u_slice3``  20,000 each    2 x fakeram_256x128, 1 x fakeram_256x64
+============  ==============  ============================  =============  ========================================
+
+This gives 54,000 unique and 114,000 placed cells and 18 SRAMs. Slice k serves
+ports 16k to 16k+15 and reads its number from the strap input ``slice_id``,
+which the top level ties. Each SRAM, the clock gate (ICGx1, with SE driven by
+``scan_en``) and the two-flop reset synchronizer sit behind wrapper modules.
+
+2 Pipeline and latency
+======================
+
+Each unit is a fixed-latency pipeline without stalls. The issue gate in the
+top level is the only stall point (section 4), and the slice copy queues absorb
+the back-pressure of the copy links. No stall signal therefore crosses a
+partition boundary. All partition ports except ``clk`` are registered inside
+the partition, which keeps each budget independent of where an instance is
+placed.
+
+The stages are listed below. Cycle 0 is the cycle in which ``desc_valid`` and
+``desc_ready`` are both high, and a register named in a row captures at the end
+of that cycle.
+
+=====  ======  ===========================================================================================
+Cycle  Level   Stage
+=====  ======  ===========================================================================================
+0      top     Intake register (two-entry skid buffer, ``desc_ready`` from a register)
+1      top     Decode and issue gate, issue register drives ``req_*``
+2      lookup  Input register
+3      lookup  Four nickname hashes and SRAM addresses, root match against 8 roots, CRC-16 of the flow key
+4      lookup  Four 256x34 reads registered, tree index registered
+5      lookup  Tag compare, hit way, adjacency address ``{way, row}`` registered
+6      lookup  Adjacency address into the 256x128 that holds that way
+7      lookup  Adjacency word registered
+8      lookup  Reverse-path, tree-allowed and hop checks, result register drives ``res_*``
+9      top     Station register beside the slice input pins, one for each slice
+10     slice   Input register
+11     slice   Pruning SRAM address (domain) and group SRAM address
+12     slice   Tree's 16 pruning bits and the group's 16 bits registered
+13     slice   Mask AND, arrival port removed, enqueue, or drop with the credit returned
+14     slice   Copy select on the queue head (bypass when empty), copy register drives ``copy_*``
+=====  ======  ===========================================================================================
+
+The first copy leaves in cycle 15, against the specification's limit of 18
+cycles. The three spare cycles are held back for registers that timing closure
+of the first placement may need. Note that a register added between the issue
+gate and the return of a credit also lengthens the credit loop of section 4.1.
+
+An SRAM output always goes straight into a register. The hash-way compare and
+the adjacency read therefore take separate cycles, which makes the lookup chain
+7 cycles long but keeps each SRAM path near 400 ps at SS. This figure rests on
+the typical-only SRAM model and is an estimate.
+
+The copy select finds the lowest set port bit and clears it. In the cycle in
+which it sends the last copy of an entry it loads the next entry. A slice thus
+sends one copy per cycle while it has work and link credits.
+
+3 Memories and tables
+=====================
+
+All SRAMs are single-port fakeram models of the kit with a typical view only.
+Sign-off derates them by 10%, and the timing and power figures that rest on
+them are estimates. Their use is listed below.
+
+=============  ===============  ===========  ==================================================  ========================================================
+Table          Macro            Count        Row                                                 Word
+=============  ===============  ===========  ==================================================  ========================================================
+Nickname ways  fakeram7_256x34  4            CRC-8 of the nickname, one polynomial for each way  valid, nickname, allowed-tree mask, 9 spare bits
+Adjacency      fakeram_256x128  2            way[1] selects the macro, the hit row the row       two 64-bit records selected by way[0], byte t for tree t
+Pruning        fakeram_256x128  2 per slice  domain[8] selects the macro, domain[7:0] the row    bits 16t+15..16t for tree t
+Group          fakeram_256x64   1 per slice  group[9:2]                                          bits 16g+15..16g for g = group[1:0]
+=============  ===============  ===========  ==================================================  ========================================================
+
+The hit location ``{way, row}`` is the RBridge number, so the 1,024 nickname
+entries map one to one onto 1,024 adjacency records. The other tables are
+registers. The lookup holds the 8 tree roots, the 16-entry hash-to-tree table,
+the local nickname, the default hop count and the drop counters. Each slice
+holds the 8 tree port masks and, for each of its 16 ports, the outer source
+MAC, the outer VLAN and a copy counter.
+
+After each reset the partitions clear their SRAMs, all rows in parallel over
+256 cycles, and then raise ``init_done``. The decoder keeps ``desc_ready`` low
+until all five ``init_done`` signals are high. Gate-level simulation starts the
+SRAMs with random contents, and no result may depend on them.
+
+4 Flow control
+==============
+
+4.1 Issue credits
+-----------------
+
+The issue gate keeps one credit counter for each slice, loaded with
+``COPY_QUEUE_DEPTH`` by reset. A forwarding descriptor is issued only when all
+four counters are above zero, and it takes one credit from each. A slice
+returns the credit on ``queue_free`` when the entry leaves its queue for the
+copy select, and at once for a descriptor that was dropped or whose slice mask
+is empty. A counter adds the returned credits and subtracts the issued one in
+the same cycle.
+
+The loop of one credit is counted below for a single-copy descriptor that
+finds its queue empty.
+
+=======  ======================  ==========================================================================
+Cycle    Unit                    Event
+=======  ======================  ==========================================================================
+1        Issue gate              Descriptor issued, one credit taken from each counter
+2 to 13  Lookup, station, slice  Descriptor passes the stages of section 2 and is enqueued in cycle 13
+14       Slice                   Entry leaves the queue for the copy select, ``queue_free`` register loaded
+15       Spine                   Credit return register loaded
+16       Issue gate              Counter loaded with the returned credit
+17       Issue gate              Credit spent on a new descriptor
+=======  ======================  ==========================================================================
+
+The loop is 16 cycles. With a depth of D the gate issues at most D
+descriptors in any 16 cycles. The issue rate is min(1, D/16) descriptors per
+cycle. Traffic with one copy for each slice in every descriptor needs a rate of
+1, which gives 4 copies per cycle or 4.251 G copies/s at 941 ps. The goal of
+4.25 G copies/s therefore leaves no room for lost issue cycles in the measured
+window.
+
+With 16 entries the full rate would hold only while a credit is returned and
+spent in every cycle, with none in hand. The floor of ``COPY_QUEUE_DEPTH`` is
+the loop length plus one, 17. The loop is counted on the final pipeline, and
+each register added to it raises the floor by one.
+
+``COPY_QUEUE_DEPTH`` is 17 in this release. The architects accept values up to
+24, and within 17 to 24 the value is the one that brings the slice nearest its
+planned 20,000 cells at the first synthesis.
+
+4.2 Link credits
+----------------
+
+Each slice spends one link credit for each copy. Its link credit counter is
+zero after reset, and the slice raises ``copy_link_up`` once its reset and
+table clear are over. The queue manager grants its free buffer entries only
+after it has sampled that rise, and the slice ignores credit pulses up to and
+including the cycle of the rise. A reset of this block alone therefore never
+leaves the link ahead of the queue manager's buffer. The rules are stated in
+BonettePass-MDF interface, section 6.3.
+
+5 Configuration
+===============
+
+A configuration packet carries one 64-bit read or write. It takes one slot and
+travels the pipeline of a forwarding descriptor, and each access is made at
+the stage that reads that table. A write therefore takes effect for every
+descriptor behind it and for none ahead of it. A 128-bit row is written as two
+64-bit halves through a staging register.
+
+At most one read is outstanding, from its issue until its response handshake,
+and a one-entry response buffer in the west strip holds its data. A read that
+meets an outstanding read waits in the issue gate, and forwarding descriptors
+can pass it. A write is issued in order and is never passed. Every read gets
+one response. The addressed partition returns zero for a table or address that
+it does not define, and the top level answers reads of targets 5, 6 and 7
+itself.
+
+The packet format, the tables and the order rules are given in
+BonettePass-MDF interface, sections 3.2, 4 and 8. Two slice tables are read
+after the copy queue (the port source MAC and VLAN, and the copy counters), and
+section 8.2 of that document states their exceptions to the write order.
+
+6 Reset
+=======
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer in
+the top level, and one register stage distributes the synchronized reset to the
+``rst_n`` ports of the partitions, where it is registered again. The top level
+registers its local reset once more in the same way, and all levels enter and
+leave reset on the same edge. The flip-flops have synchronous resets, because
+no ASAP7 scan flop has an asynchronous one. A clock gate whose bank has a reset
+value is opened by the local reset. Such a bank is then reset whatever its
+enable does.
+
+The minimum length of the low pulse on ``rst_n`` is 8 cycles of a running
+``clk``. It is counted below over the whole chain, including the ``init_done``
+handshake.
+
+========================================================================  ======  =====
+Step                                                                      Cycles  Total
+========================================================================  ======  =====
+Two-flop synchronizer                                                     2       2
+Asynchronous edge that meets a clock edge and is resolved one cycle late  1       3
+Distribution register in the top level                                    1       4
+Partition input register (and the top level's matching register)          1       5
+Partition ``init_done`` output register cleared                           1       6
+Top-level ``init_done`` register in front of the decoder cleared          1       7
+Reserve for one more distribution register                                1       8
+========================================================================  ======  =====
+
+With this length all registers have been reset, and the decoder has seen all
+``init_done`` signals low, before ``rst_n`` rises. The decoder therefore cannot
+open ``desc_ready`` on an ``init_done`` left high from before the reset, even
+if placement adds a register to one branch of the reset. Without the reserve
+stage each register enters reset within 5 cycles of the fall of ``rst_n`` and
+leaves it within 5 cycles of the rise, inside the 6 cycles that
+BonettePass-MDF interface, section 7, allows. That section also states what
+the ports do during reset and table clearing.
+
+7 Clocking
+==========
+
+``clk`` is the only clock, and the block has no clock-domain crossing. Its pin
+is on the south edge at the channel between the two slice columns. A trunk
+runs north in that channel to the spine, branches along the spine to the five
+partition clock ports and the stations, and reaches the west strip through the
+top region south of the lookup.
+
+The insertion delay is shared between the levels as below. The limits are the
+specification's.
+
+=================================================  ============  ======
+Segment                                            Plan          Limit
+=================================================  ============  ======
+Block pin to the partition clock ports (top tree)  up to 200 ps  none
+Partition clock port to its registers and SRAMs    about 250 ps  350 ps
+Block pin to the registers and SRAM clock pins     about 450 ps  595 ps
+Skew over both levels                              balanced      100 ps
+=================================================  ============  ======
+
+The plan keeps 145 ps of the block limit and 100 ps of the partition limit in
+hand. The registers of the top level, those of the west strip included, are
+balanced to the mean arrival of the partitions, about 450 ps. SRAM clock pins
+are sinks of the register tree and are balanced with it, with no separate
+macro tree.
+
+The branch to the west strip leaves the trunk in the spine, turns south in the
+channel beside the lookup and runs west through the region south of it, about
+400 um from the clock pin in all. At about 0.6 ps per um, the rate of the
+300 ps estimated for a 490 um branch in BonettePass-MDF design review, row F9,
+this is about 250 ps. That is well below the 450 ps to which the strip is
+balanced. The return nets of the credit loop also
+use the regions beside the lookup, and no top-level net crosses it.
+
+8 Port and partition budgets
+============================
+
+8.1 Block pins
+--------------
+
+The external delays at the block pins are the specification's. They count from
+the mean clock arrival at the registers, as do all budgets below, and the time
+left inside is the 941 ps period less the external delay and the 30 ps setup
+uncertainty.
+
+====  ===============================================  ===  ==============  ===========
+Edge  Ports                                            Dir  External delay  Left inside
+====  ===============================================  ===  ==============  ===========
+West  ``desc_valid``, ``desc_data``, ``resp_ready``    in   425 ps          486 ps
+West  ``desc_ready``, ``resp_valid``, ``resp_data``    out  380 ps          531 ps
+East  ``copy_valid``, ``copy_data``, ``copy_link_up``  out  470 ps          441 ps
+East  ``copy_credit``                                  in   380 ps          531 ps
+====  ===============================================  ===  ==============  ===========
+
+The west ports meet registers in the west strip beside the pins. The east ports
+are registered inside the slices, and their time is shared between a slice and
+the top-level wire to the die edge.
+
+8.2 Egress slice
+----------------
+
+One slice constraint set holds for all four instances, with no per-instance
+override. Its budgets are therefore set by the instances with the longest
+top-level wire. The copy links and credits of a west-column slice cross the
+spine to the east edge of the die, about 130 um of top-level wire and a port
+buffer, which takes 125 to 160 ps at SS. The first budgets are listed below,
+as delays outside the slice port.
+
+========================================================  =======  ======  ===========  =========
+Slice ports                                               Dir      Budget  Left inside  Top share
+========================================================  =======  ======  ===========  =========
+``copy_valid``, ``copy_data``, ``copy_link_up``           out      680 ps  231 ps       210 ps
+``copy_credit``                                           in       620 ps  291 ps       240 ps
+``slot_valid``, ``slot_data``, ``slice_id``               in       350 ps  561 ps       350 ps
+``rst_n``                                                 in       600 ps  311 ps       600 ps
+``rd_valid``, ``rd_data``, ``queue_free``, ``init_done``  out      400 ps  511 ps       400 ps
+``scan_en``, ``scan_in``, ``scan_out``                    in, out  500 ps  411 ps       500 ps
+========================================================  =======  ======  ===========  =========
+
+On the link ports the top share is the slice budget less the external delay of
+section 8.1. Against the 125 to 160 ps that the west column needs, it keeps 50
+to 85 ps in hand on the copy outputs and 80 to 115 ps on the credits. The
+station inputs and the spine outputs meet top-level registers beside the slice
+edge, and their top share is the whole budget. The reset comes from one
+distribution register in the top level that drives all five partitions, which
+is why it gets the largest budget. The scan ports are also
+constrained in ``func``.
+
+8.3 Lookup
+----------
+
+The lookup has budgets of its own, listed below.
+
+========================================  =======  ======  ===========
+Lookup ports                              Dir      Budget  Left inside
+========================================  =======  ======  ===========
+``req_valid``, ``req_data``               in       350 ps  561 ps
+``rst_n``                                 in       600 ps  311 ps
+``res_valid``, ``res_data``               out      500 ps  411 ps
+``rd_valid``, ``rd_data``, ``init_done``  out      400 ps  511 ps
+``scan_en``, ``scan_in``, ``scan_out``    in, out  500 ps  411 ps
+========================================  =======  ======  ===========
+
+The issue register stands in the west strip beside the lookup's west edge. The
+result fans out along the spine to four stations, the farthest about 170 um
+from the lookup's east edge, which is why it gets the largest budget of the
+data ports. The reset budget is that of the slice.
+
+8.4 Exceptions
+--------------
+
+``slice_id`` is timed as an ordinary input with the station budget and needs no
+exception. A testbench assertion holds it constant after reset. At the top
+level, ``rst_n`` is bounded by a maximum delay of one period (941 ps) to the
+synchronizer, without a hold check, because the synchronizer takes it at any
+time. No other exception is planned, and any that is added carries a written
+reason in the SDC.
+
+8.5 Rebudget
+------------
+
+The budgets above are the first set. After the first flat timing run with
+extracted parasitics across both levels, the budgets are set once more and both
+partitions are hardened again against the second set. For each port group the
+new top share is the worst top-level delay measured at SS over all instances,
+plus half of the group's worst flat slack, and the partition gets the rest of
+the period. A negative flat slack is shared in the same way. The slice's second
+set again holds for all four instances. Both sets and the flat slack of each
+instance, before and after, are kept in the run records.
+
+9 Power and IR drop
+===================
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins on
+M6. The top level adds straps on M7, M8 and M9 and joins each partition from M7
+through a macro grid. It is fed at points on its M9 straps that model the
+chip's bump array on a 50 um pitch.
+
+Because the drops of the two levels add, the specification's static limit of
+3% per rail is shared out. Each partition is allowed 1% from its M6 supply
+pins to its cells, and the top level 2% from the bumps to the partition pins
+and to the top-level cells.
+
+SRAM power is counted at one access per cycle, as listed below. The figures come
+from abstract models and are estimates.
+
+===============  ======  ======  ======  =======
+Macro            Power   Lookup  Slice   Block
+===============  ======  ======  ======  =======
+fakeram7_256x34  0.8 mW  4       none    3.2 mW
+fakeram_256x128  2.0 mW  2       2       20.0 mW
+fakeram_256x64   1.2 mW  none    1       4.8 mW
+Total                    7.2 mW  5.2 mW  28.0 mW
+===============  ======  ======  ======  =======
+
+The logic power is taken from the activity of the testbench's sustained
+workload.
+
+10 Floorplan
+============
+
+10.1 Partition sizes
+--------------------
+
+The partition sizes follow from 0.15 um2 per cell and a starting utilization
+of 53% of the area outside the macros and their halos. The halo is 2 um on each
+macro side that does not lie on the partition edge. The derivation with the
+plan's cell counts is given below. Trial synthesis replaces the counts, and the
+sizes and the outline are fixed at RTL freeze.
+
+=====================  ==================  =================
+Item                   Lookup              Slice
+=====================  ==================  =================
+Planned cells          20,000              20,000
+Cell area              3,000 um2           3,000 um2
+Placement area at 53%  5,660 um2           5,660 um2
+Macro area             4,309 um2           3,511 um2
+Halo area              1,135 um2           620 um2
+Total                  11,104 um2          9,791 um2
+Size                   about 100 x 111 um  about 98 x 100 um
+=====================  ==================  =================
+
+The slice height is set by its 84 um macros and the 16 um band beside them
+(section 10.3), and its width follows from the area. The lookup width holds two
+macro columns on each side and the logic between them, and its height follows
+from the area.
+
+10.2 Arrangement
+----------------
+
+Data flows from west to east. The sizes along both axes are added up below.
+
+===========  =============================================================================  ======
+Axis         Items                                                                          Total
+===========  =============================================================================  ======
+East-west    west strip 24, lookup 100, channel 12, slice 98, channel 12, slice 98, edge 6  350 um
+North-south  edge 2, slice 100, spine 24, slice 100, edge 2                                 228 um
+===========  =============================================================================  ======
+
+The outline is therefore about 350 x 228 um, 1.54:1 east-west. The west strip
+holds the intake, decoder, issue gate and response buffer beside the descriptor
+and response pins. The lookup stands east of it at half height, which leaves
+top regions of about 58 um above and below it for the return nets (read data,
+``queue_free``, ``init_done``) and the clock branch to the west strip. The top
+level's 14,000 cells take about 2,100 um2, about a fifth of the west strip and
+the spine together, whose sizes are set by the pins and the wiring that they
+carry.
+
+The spine, 24 um tall, runs at half height from the lookup's east edge to the
+east edge of the die. It holds the four stations, the response collector and
+the credit return registers. The four slices stand in two rows on either side
+of the spine and in two columns, with plain channels of at most 12 um between
+the columns and between the west column and the lookup. The north slices are
+placed R0 and the south slices MX. Each slice then has its input, read-data
+and clock pins on the edge that faces the spine.
+
+A slice's copy-link pins sit on its east edge in the band nearest the spine.
+The east column's links leave through the east edge of the die, and the west
+column's cross the channel into the spine and run east. The 131 link pins of a
+slice fit in the 16 um band on M4, whose 48 nm pitch gives about 330 tracks
+there.
+
+10.3 Macros
+-----------
+
+The signal pins of the kit's fakeram models all lie on the macro's west edge
+in R0. A macro is therefore placed R0 where its pins must face west and MY
+where they must face east, to turn the pins towards the logic of the partition.
+Each macro is placed on the manufacturing grid, flush with a partition edge.
+The placement is listed below for the R0 view of each partition.
+
+=========  ============================  ========================================================  ===========
+Partition  Macro                         Position                                                  Orientation
+=========  ============================  ========================================================  ===========
+Slice      fakeram_256x128 (one of two)  west edge, flush with the edge away from the spine        MY
+Slice      fakeram_256x128 (the other)   east edge, flush with the edge away from the spine        R0
+Slice      fakeram_256x64                beside the west 256x128, with a pin channel between them  MY
+Lookup     fakeram7_256x34 (four)        two columns of two near the west (input) edge             MY
+Lookup     fakeram_256x128 (two)         two columns near the east (output) edge                   R0
+=========  ============================  ========================================================  ===========
+
+In a slice the 84 um macros leave a band of 16 um on the spine side. With the
+2 um halo this keeps the rows in the band 14 um tall, which is the minimum row
+height that the floorplan allows beside a macro. The copy-link pins use the east edge
+between the east macro and the spine.
+
+11 Scan and clock gating
+========================
+
+After synthesis, full scan replaces each flop by its SDFH twin. Chains are
+stitched by location, 8 at each level and 48 in all, and their lengths at a
+level are balanced to within 10%. BonettePass-MDF interface, section 2.1,
+gives the chain numbering at the block pins. Shift runs at 100 MHz.
+
+Clock gates are instantiated in the RTL through the clock-gate wrapper, on
+register banks with a shared enable (configuration registers, queue entries,
+counters and pipeline data registers). The SE input of each gate is driven by
+``scan_en``, which opens the gate in shift.
+
+The sign-off modes set ``scan_en`` by case analysis. In ``func`` the port is
+held at 0. In ``shift`` the value 1 is set on the SE pins of the scan flops
+only, and the SE pins of the clock gates are left free. OpenSTA passes no clock
+edge through a gate whose SE is held at 1. A case value on the port itself
+would leave the flops behind a gate without a clock in shift, and a hold
+violation there would pass sign-off. With the SE pins of the gates free, each
+scan flop has a clock, and sign-off fails where one has none. For the same
+reason the flow reads one SDC with ``scan_en`` left free. Placement, clock tree
+synthesis and repair then time the gated registers and repair shift hold.
+
+12 Routing and cell mix
+=======================
+
+The layers of each level are listed below.
+
+==========  =============  =====================================================
+Level       Signal layers  Power
+==========  =============  =====================================================
+Partitions  M1 to M6       M1 and M2 rails, M5 and M6 straps, supply pins on M6
+Top         M1 to M7       M7 straps to the partitions, M8 and M9 for power only
+==========  =============  =====================================================
+
+SLVT cells are at most 28% of the cells. The limit is counted over the placed
+design and is also held at each level, to keep the levels independent.
+
+13 Targets
+==========
+
+The targets and where each is checked are listed below. The measured values are
+in the README's targets table.
+
+==============================  ==========================================  ========================================================================
+Requirement                     Limit                                       Checked by
+==============================  ==========================================  ========================================================================
+Setup, SS 0.63 V 100 C, 5% OCV  941 ps, 30 ps uncertainty                   sign-off timing in ``func`` at each level, flat timing script
+Hold, SS and FF                 10 ps uncertainty                           sign-off timing in both modes at each level, flat timing script
+Scan shift                      10 ns                                       sign-off timing in ``shift`` at SS and FF, and the scan shift simulation
+First copy after acceptance     18 cycles at most (15 by design)            testbench run ``latency``
+Copy rate, single-copy traffic  4.25 G copies/s at least                    testbench run ``workload``
+Block pin timing                section 8.1                                 sign-off timing of the top level
+Partition budgets               sections 8.2 and 8.3, then the second set   sign-off timing of each partition, flat timing script
+Clock insertion                 595 ps from the pin, 350 ps in a partition  insertion and skew script on the routed levels
+Clock skew over both levels     100 ps                                      insertion and skew script, flat
+Static IR drop                  1% in a partition, 2% at the top            sign-off IR check of each level
+Starting utilization            53%                                         floorplan check in CI
+Channels between partitions     12 um at most                               floorplan check in CI
+Outline                         about 1.5:1, east-west                      floorplan check in CI
+Routing layers                  section 12                                  floorplan check in CI, sign-off routing
+SLVT cells                      28% at most                                 cell-mix count in ``make signoff``
+Scan chains                     8 a level, balanced within 10%              scan check in CI, scan shift simulation
+Reset                           8 cycles at least                           testbench runs ``reset`` and ``reset_credits``
+Control outputs after reset     never unknown                               four-state simulation
+==============================  ==========================================  ========================================================================
