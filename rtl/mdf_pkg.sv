@@ -132,7 +132,7 @@ package mdf_pkg;
   // --------------------------------------------------------------------------
   // Hash polynomials
   // --------------------------------------------------------------------------
-  localparam logic [7:0]  WAY_POLY [4] = '{8'h07, 8'h1D, 8'h2F, 8'h39};
+  localparam logic [31:0] WAY_POLY     = 32'h392F1D07;   // way w in bits 8w+7..8w
   localparam logic [15:0] FLOW_POLY    = 16'h1021;
   localparam logic [15:0] FLOW_INIT    = 16'hFFFF;
 

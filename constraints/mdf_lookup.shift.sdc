@@ -1,0 +1,70 @@
+# ==============================================================================
+# mdf_lookup.shift.sdc : lookup partition, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Shift clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fakeram macros have a typical view only, so they are derated by 10%
+# instead of 5% at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan flops after the scan swap
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops] == 0} {
+    error "mdf_lookup shift mode: the netlist has no SDF* scan flop"
+}
+
+# Shift is set on the scan flops' SE pins and not on the scan_en port. A clock
+# gate whose SE is held at 1 passes no clock edge in OpenSTA, so every flop
+# behind it would lose its clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load         5                                  [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max 5000 $scan_inputs
+set_input_delay  {*}$outside -min    0 $scan_inputs
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min    0 [get_ports scan_out*]
+
+# Functional ports carry no traffic in shift and keep their func budgets.
+set_input_delay  {*}$outside -max  350 [get_ports req_*]
+set_input_delay  {*}$outside -min    0 [get_ports req_*]
+set_input_delay  {*}$outside -max  600 [get_ports rst_n]
+set_input_delay  {*}$outside -min    0 [get_ports rst_n]
+set_output_delay {*}$outside -max  500 [get_ports res_*]
+set_output_delay {*}$outside -min    0 [get_ports res_*]
+
+set return_outputs [get_ports {rd_valid rd_data* init_done}]
+set_output_delay {*}$outside -max  400 $return_outputs
+set_output_delay {*}$outside -min    0 $return_outputs

@@ -1,0 +1,229 @@
+.. ==========================================================================
+.. constraints.rst
+.. Timing constraints by level and mode
+.. ==========================================================================
+
+=====================================
+BonettePass-MDF timing constraints
+=====================================
+
+1 Constraint sets
+=================
+
+Each of the three levels has one SDC file for each sign-off mode and one for
+the implementation flow. All files are in ps and fF, and each is arranged by
+clock and then by interface. The files are listed below.
+
+============  =========================  ==========================  =========================
+Level         Sign-off ``func``          Sign-off ``shift``          Flow
+============  =========================  ==========================  =========================
+Top           ``mdf_top.func.sdc``       ``mdf_top.shift.sdc``       ``mdf_top.flow.sdc``
+Lookup        ``mdf_lookup.func.sdc``    ``mdf_lookup.shift.sdc``    ``mdf_lookup.flow.sdc``
+Egress slice  ``mdf_slice.func.sdc``     ``mdf_slice.shift.sdc``     ``mdf_slice.flow.sdc``
+============  =========================  ==========================  =========================
+
+One slice set serves all four slice instances, with no per-instance override.
+Every port budget counts from the mean clock arrival at the level's own
+registers (``at_mean_arrival clk``). Before the clock tree is built this is
+the ideal clock edge, and after it a register near the mean arrival serves as
+the reference pin at every corner. The flow must therefore read its SDC again
+after clock tree synthesis.
+
+2 Clock, uncertainty and derates
+================================
+
+``clk`` is the only clock. It has a period of 941 ps in ``func`` and in the
+flow, and 10,000 ps in ``shift`` (100 MHz). The uncertainty and the derates
+below are the same in every mode and at every level.
+
+==========================================  ==========  ==========
+Quantity                                    Early/hold  Late/setup
+==========================================  ==========  ==========
+Clock uncertainty                           10 ps       30 ps
+Cell and net delay derate                   0.95        1.05
+Cell delay derate of the fakeram macros     0.90        1.10
+==========================================  ==========  ==========
+
+The 5% derates are the specification's OCV. The fakeram macros have only a
+typical view, so their delays are derated by 10% at the slow and fast corners
+alike. The top level has no SRAM and carries only the 5% derates. Every SRAM
+figure that rests on these models is an estimate.
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF,
+at every level. At the top these are the specification's values. A partition
+port meets a top-level register or port buffer near its pin, which the same
+values model.
+
+3 Modes
+=======
+
+The three constraint sets of a level differ in the period, in the scan port
+budgets and in how ``scan_en`` is set. The modes are listed below.
+
+========  ==========  =================================================  =========================
+Set       Period      ``scan_en``                                        Read by
+========  ==========  =================================================  =========================
+func      941 ps      Held at 0 on the port                              Sign-off
+shift     10,000 ps   1 on the SE pins of the scan flops, port free      Sign-off
+flow      941 ps      Free                                               Flow and timing views
+========  ==========  =================================================  =========================
+
+In ``shift`` the case value is not set on the port, because OpenSTA passes no
+clock edge through an ICG whose SE pin is held at 1. Every register behind a
+clock gate would then have no clock, and its shift hold paths would go
+unchecked. The value 1 is instead set on the SE pin of every cell whose type
+matches ``SDF*``, which after the scan swap is every flop. The clock gates keep
+their clocks, so every scan flop is timed for setup and hold, and a flop that
+lost its clock would fail the sign-off check. The ``shift`` set stops with an
+error on a netlist without scan flops, so it is read only from the placed
+database on, after the swap.
+
+The flow set leaves ``scan_en`` free, so placement, clock tree synthesis and
+repair time the gated registers, the scan paths and the ``scan_en`` tree
+together, and shift hold is repaired with functional hold. It also serves the
+timing views (section 6).
+
+4 Port budgets in func
+======================
+
+4.1 Top level
+-------------
+
+The external delays of the top are the specification's, with 0 ps as the
+minimum. The time left inside is the 941 ps period less the external delay and
+the 30 ps setup uncertainty, as listed below.
+
+=======================================================  =======  ========  ===========
+Ports                                                    Dir      External  Left inside
+=======================================================  =======  ========  ===========
+``desc_valid``, ``desc_data``, ``resp_ready``            in       425 ps    486 ps
+``desc_ready``, ``resp_valid``, ``resp_data``            out      380 ps    531 ps
+``copy_valid``, ``copy_data``, ``copy_link_up``          out      470 ps    441 ps
+``copy_credit``                                          in       380 ps    531 ps
+``scan_en``, ``scan_in``, ``scan_out``                   in, out  200 ps    711 ps
+=======================================================  =======  ========  ===========
+
+The copy links and credits pass through the top to the slices, so their time
+inside is shared between the top-level wire and the slice (section 4.2). The
+scan ports carry no traffic in ``func``. Their 200 ps bound leaves the top
+300 ps of wire from the north-edge pins to any partition's chain ports, which
+is the partitions' scan budget less 200 ps.
+
+4.2 Egress slice
+----------------
+
+A slice budget is the time that the top level and the outside take before a
+slice input or after a slice output. It is set by the west-column instances,
+whose copy links and credits cross about 130 um of top wire and a port buffer,
+125 to 160 ps at SS. The budgets and their shares are listed below.
+
+========================================================  =======  ======  =================  ===========
+Slice ports                                               Dir      Budget  Top share          Left inside
+========================================================  =======  ======  =================  ===========
+``copy_valid``, ``copy_data``, ``copy_link_up``           out      680 ps  210 ps + 470 ps    231 ps
+``copy_credit``                                           in       620 ps  240 ps + 380 ps    291 ps
+``slot_valid``, ``slot_data``, ``slice_id``               in       350 ps  350 ps             561 ps
+``rst_n``                                                 in       600 ps  600 ps             311 ps
+``rd_valid``, ``rd_data``, ``queue_free``, ``init_done``  out      400 ps  400 ps             511 ps
+``scan_en``, ``scan_in``, ``scan_out``                    in, out  500 ps  300 ps + 200 ps    411 ps
+========================================================  =======  ======  =================  ===========
+
+Where the top share has two terms, the second is the external delay at the
+top pin (section 4.1). The link ports thus keep 50 to 85 ps of the top wire's
+share in hand on the copy outputs and 80 to 115 ps on the credits. The station
+inputs and the spine outputs meet top-level registers beside the slice edge,
+and their top share is the whole budget. Every slice port except ``clk`` is
+registered at the pin, so each time left inside covers one register path.
+
+``rst_n`` comes from one distribution register in the top level that drives
+the ``rst_n`` ports of all five partitions, which lie up to about 300 um apart
+on the 346 um die. At the rate of the west-column links, 300 um of wire and
+buffers take 290 to 370 ps. The 600 ps budget covers that, the register's
+clock-to-output and the fan-out, and the 311 ps left inside is ample for one
+register beside the pin. ``slice_id`` is a strap timed with the station budget.
+
+4.3 Lookup
+----------
+
+The lookup has budgets of its own, listed below. Every lookup port except
+``clk`` is also registered at the pin.
+
+========================================  =======  ======  ===========
+Lookup ports                              Dir      Budget  Left inside
+========================================  =======  ======  ===========
+``req_valid``, ``req_data``               in       350 ps  561 ps
+``rst_n``                                 in       600 ps  311 ps
+``res_valid``, ``res_data``               out      500 ps  411 ps
+``rd_valid``, ``rd_data``, ``init_done``  out      400 ps  511 ps
+``scan_en``, ``scan_in``, ``scan_out``    in, out  500 ps  411 ps
+========================================  =======  ======  ===========
+
+The issue register stands beside the lookup's west edge. The result fans out
+along the spine to four stations, the farthest about 170 um from the lookup's
+east edge, and so gets the largest data budget. The reset and scan budgets are
+those of the slice, for the same reasons.
+
+5 Port budgets in shift
+=======================
+
+In ``shift`` the functional ports carry no traffic. They keep their ``func``
+delays in ps, so that nothing is left unconstrained. The scan ports get the
+budgets listed below against the 10,000 ps cycle, with 0 ps as the minimum.
+
+=================  ========  =====================  ===========
+Level              Budget    Top share              Left inside
+=================  ========  =====================  ===========
+Top                3,000 ps  outside only           6,970 ps
+Lookup and slice   5,000 ps  2,000 ps + 3,000 ps    4,970 ps
+=================  ========  =====================  ===========
+
+The 3,000 ps at the top pins is the tester's share of the cycle. Setup has a
+wide margin in this mode, and the check that matters is hold at FF on the
+paths from each scan flop to the next.
+
+6 Reset and exceptions
+======================
+
+``rst_n`` at the top is asynchronous and goes straight to the first stage of
+the two-flop reset synchronizer. It has an input delay of 0 ps without a
+reference pin, so its bound counts from the pin. The exceptions of all sets
+are listed below, and each has its reason written above it in the SDC.
+
+=======================================================  ==============  =============================================
+Constraint                                               Sets            Reason
+=======================================================  ==============  =============================================
+``set_max_delay 941 -ignore_clock_latency`` from rst_n   top, all three  Bounds the asynchronous pin to one cycle
+``set_false_path -hold`` from rst_n                      top, all three  The synchronizer takes rst_n at any time
+``set_case_analysis 0`` on ``scan_en``                   every func      Functional operation requires scan_en low
+``set_case_analysis 1`` on the scan flops' SE pins       every shift     Shift without stopping the gated clocks
+=======================================================  ==============  =============================================
+
+The 941 ps bound is kept in ``shift`` too, since the wire to the synchronizer
+is the same in both modes. The partitions' ``rst_n`` is a registered
+synchronous input with an ordinary budget, and ``slice_id`` needs no
+exception.
+
+7 Flow set and timing views
+===========================
+
+The flow set of each level equals its ``func`` set except in two points.
+``scan_en`` has no case value (section 3), and ``set_driving_cell`` is skipped
+when the Tcl variable ``::timing_model_view`` is 1. The flow stops on any
+warning while it reads the SDC, so no constraint may match nothing.
+
+``write_timing_model`` counts the driving cell of the clock port into every
+arc of the view, which would make hold at the top read better than flat
+timing. The Liberty views of the partitions, and of the top for hand-off, are
+therefore written from the flow set with ``::timing_model_view`` set to 1
+before it is read, in one session for each corner. A view written so keeps the
+arcs of ``scan_en``, so the top times the ``scan_en`` tree into each partition
+in ``shift``.
+
+8 Limitations
+=============
+
+The constraints have no capture mode. The path from ``scan_en`` to the SE pins
+of the scan flops is timed only by the flow set, because ``func`` holds the
+port and ``shift`` holds the pins. The share of the budgets between the levels
+is checked only by flat timing across both levels, which the sign-off command
+does not run.

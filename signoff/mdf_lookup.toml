@@ -1,0 +1,96 @@
+# ============================================================================
+# mdf_lookup.toml
+# Sign-off configuration of the lookup partition
+# ============================================================================
+
+include = "signoff/mdf_lookup.limits.toml"
+design  = "designs/mdf_lookup.json"
+
+[files]
+synth = "build/mdf_lookup/1_synth.v"
+odb   = "build/mdf_lookup/6_final.odb"
+gds   = "build/mdf_lookup/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdf_lookup.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdf_lookup.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets are the time outside the lookup port, from the mean clock arrival
+# at the lookup registers.
+[[timing.port]]
+name      = ["clk"]
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["req_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.350]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["rd_*", "init_done"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
