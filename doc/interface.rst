@@ -300,11 +300,12 @@ table (slice table 1). Where ``arrival_port[5:4]`` equals k, bit
 -----------------
 
 The issue gate holds one credit counter for each slice, set to
-``COPY_QUEUE_DEPTH`` (17 in this release) by reset. A forwarding descriptor is issued only
-when all four counters are above zero, and it takes one credit from each. A
-slice returns the credit when the descriptor's entry leaves its copy queue for
-the copy select, or at once when the descriptor was dropped or its slice mask
-is empty. Configuration packets take no credit. The copy queue of each slice
+``COPY_QUEUE_DEPTH`` (24 in this release) by reset. A forwarding descriptor is
+issued only when all four counters are above zero, and it takes one credit from
+each. A slice returns the credit when the copy select takes the last copy of the
+descriptor's entry, or at once when the descriptor was dropped or its slice
+mask is empty. The copy select's entry is one of the ``COPY_QUEUE_DEPTH``
+entries. Configuration packets take no credit. The copy queue of each slice
 therefore never overflows. ``desc_ready`` is low while the intake is full.
 
 6.2 Latency and rate

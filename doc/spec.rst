@@ -160,9 +160,13 @@ spent in every cycle, with none in hand. The floor of ``COPY_QUEUE_DEPTH`` is
 the loop length plus one, 17. The loop is counted on the final pipeline, and
 each register added to it raises the floor by one.
 
-``COPY_QUEUE_DEPTH`` is 17 in this release. The architects accept values up to
-24, and within 17 to 24 the value is the one that brings the slice nearest its
-planned 20,000 cells at the first synthesis.
+The architects accept values up to 24, and within 17 to 24 the value is the
+one that brings the slice nearest its planned 20,000 cells at the first
+synthesis. The slice synthesizes to about half that size at any depth in the
+range (section 1.1), so ``COPY_QUEUE_DEPTH`` is 24 in this release. A credit
+is returned when the copy select takes the entry's last copy, so a descriptor
+with two or more copies in a slice has a loop one cycle longer, which its rate
+of at most one descriptor in two cycles does not feel.
 
 4.2 Link credits
 ----------------

@@ -17,7 +17,7 @@ package mdf_pkg;
   localparam int SLICE_PORTS = 16;
 
   // Copy queue entries per slice, also the issue gate's credit count
-  localparam int COPY_QUEUE_DEPTH = 17;
+  localparam int COPY_QUEUE_DEPTH = 24;
 
   // --------------------------------------------------------------------------
   // Forwarding descriptor, request slot and result slot

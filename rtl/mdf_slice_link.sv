@@ -1,0 +1,64 @@
+// ============================================================================
+// mdf_slice_link.sv
+// Copy link credits and link up
+// ============================================================================
+
+module mdf_slice_link (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic copy_credit,
+  input  logic init_done,
+  input  logic send,
+  output logic credit_available,
+  output logic copy_link_up
+);
+
+  // --------------------------------------------------------------------------
+  // Link up and credit input
+  // --------------------------------------------------------------------------
+  logic       credit_q;
+  logic [1:0] link_up_delay;
+  logic       counted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_q      <= 1'b0;
+      copy_link_up  <= 1'b0;
+      link_up_delay <= '0;
+    end else begin
+      credit_q      <= copy_credit;
+      copy_link_up  <= init_done;
+      link_up_delay <= {link_up_delay[0], copy_link_up};
+    end
+  end
+
+  // A pulse counts only if the link was already up in the cycle before it
+  // reached the port. Credits granted before the rise are void.
+  assign counted = credit_q & link_up_delay[1];
+
+  // --------------------------------------------------------------------------
+  // Credit counter
+  // --------------------------------------------------------------------------
+  logic [5:0] credits;
+  logic       credit_clk;
+
+  mdf_clock_gate u_credit_gate (
+    .clk       (clk),
+    .enable    (counted | send | reset),
+    .scan_en   (scan_en),
+    .gated_clk (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
+    if (reset)
+      credits <= '0;
+    else
+      credits <= credits + 6'(counted) - 6'(send);
+  end
+
+  assign credit_available = credits != '0;
+
+  credit_no_overflow : assert property (@(posedge clk) disable iff (reset) ~counted | send | (credits != '1));
+
+endmodule
