@@ -1,22 +1,82 @@
 {
   "top": "mdf_top",
-  "files": ["rtl/mdf_pkg.sv"],
+  "files": [
+    "rtl/mdf_pkg.sv",
+    "rtl/mdf_sram_256x128.sv",
+    "rtl/mdf_sram_256x64.sv",
+    "rtl/mdf_sram_256x34.sv",
+    "rtl/mdf_clock_gate.sv",
+    "rtl/mdf_reset_sync.sv",
+    "rtl/mdf_lookup_adjacency.sv",
+    "rtl/mdf_lookup_drops.sv",
+    "rtl/mdf_lookup_nickname.sv",
+    "rtl/mdf_lookup_tree.sv",
+    "rtl/mdf_lookup.sv",
+    "rtl/mdf_slice_config.sv",
+    "rtl/mdf_slice_link.sv",
+    "rtl/mdf_slice_mask.sv",
+    "rtl/mdf_slice_queue.sv",
+    "rtl/mdf_slice_select.sv",
+    "rtl/mdf_slice.sv",
+    "rtl/mdf_top_collect.sv",
+    "rtl/mdf_top_intake.sv",
+    "rtl/mdf_top_issue.sv",
+    "rtl/mdf_top_reset.sv",
+    "rtl/mdf_top_response.sv",
+    "rtl/mdf_top_return.sv",
+    "rtl/mdf_top_station.sv",
+    "rtl/mdf_top.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mdf_tb",
-    "files": ["model/mdf_model.sv", "tb/mdf_tb.sv"],
+    "files": [
+      "model/mdf_model.sv",
+      "tb/mdf_queue_manager.sv",
+      "tb/mdf_scoreboard.sv",
+      "tb/mdf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mdf_model.sv",
-  "macros": ["fakeram7_256x34", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "mdf_lookup",
+    "mdf_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mdf_top.flow.sdc"]},
-  "goal": {"figure": "bench_copy_rate_gcps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mdf_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copy_rate_gcps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,122 @@
+# ==============================================================================
+# flow.mk : make targets of the implementation flow
+# ==============================================================================
+
+FLOW_THREADS     ?= $(or $(THREADS),8)
+FLOW_BUILD_ROOT  ?= $(CURDIR)/build
+FLOW_RTL_ROOT    ?= $(CURDIR)
+FLOW_RTL_LIST    ?= $(FLOW_RTL_ROOT)/rtl/files.f
+FLOW_CONSTRAINTS ?= $(CURDIR)/constraints
+FLOW_DIR         := $(CURDIR)/flow
+FLOW_LIB         := $(FLOW_DIR)/lib
+FB               := $(FLOW_BUILD_ROOT)
+
+# Level names and their short target names
+flow_level_slice  := mdf_slice
+flow_level_lookup := mdf_lookup
+flow_level_top    := mdf_top
+flow_blocks_mdf_top := mdf_lookup mdf_slice
+
+flow_rtl_files = $(FLOW_RTL_LIST) $(addprefix $(FLOW_RTL_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(FLOW_RTL_LIST) 2>/dev/null))
+
+flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_LEVEL=$(1) FLOW_BUILD=$(FB)/$(1) \
+	FLOW_BUILD_ROOT=$(FB) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=$(FLOW_CONSTRAINTS)/$(1).flow.sdc \
+	FLOW_RTL_ROOT=$(FLOW_RTL_ROOT) FLOW_RTL_LIST=$(FLOW_RTL_LIST)
+
+# A stage reruns when the hash of its inputs changes, not their dates. The
+# stamp is rewritten only when the hash differs.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one tool with its log, and show the end of the log when it fails
+define flow_run
+	@mkdir -p $(FB)/$(1)/logs
+	@echo "[flow] $(1) $(2)"
+	@cd $(CURDIR) && $(call flow_env,$(1)) $(3) > $(FB)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(FB)/$(1)/logs/$(2).log; echo "[flow] $(1) $(2) failed"; exit 1; }
+endef
+
+flow_block_views = $(foreach block,$(flow_blocks_$(1)),$(FB)/$(block)/views/$(block).lef \
+	$(FB)/$(block)/views/$(block)_ss.lib $(FB)/$(block)/views/$(block)_ff.lib)
+
+openroad_run = openroad -no_init -exit
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_views.sha \
+	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(FB)/%/1_synth.sha: FORCE
+	$(call flow_stamp,$(flow_rtl_files) $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/synth.tcl $(FLOW_DIR)/$*/setup.tcl)
+
+$(FB)/%/1_synth.v: $(FB)/%/1_synth.sha
+	$(call flow_run,$*,1_synth,yosys -c $(FLOW_LIB)/synth.tcl)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ------------------------------------------------------------------------------
+
+flow_session_files = $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/constraints.tcl \
+	$(FLOW_LIB)/scan.tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_CONSTRAINTS)/$(1).flow.sdc
+
+.SECONDEXPANSION:
+
+$(FB)/%/2_floorplan.sha: $(FB)/%/1_synth.v $$(call flow_block_views,$$*) FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) \
+	  $(FLOW_LIB)/floorplan.tcl $(wildcard $(FLOW_LIB)/pdn_*.tcl) $(FLOW_DIR)/$*/floorplan.tcl)
+
+$(FB)/%/2_floorplan.odb: $(FB)/%/2_floorplan.sha
+	$(call flow_run,$*,2_floorplan,$(openroad_run) $(FLOW_LIB)/floorplan.tcl)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+$(FB)/%/3_place.sha: $(FB)/%/2_floorplan.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) \
+	  $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/report.tcl)
+
+$(FB)/%/3_place.odb: $(FB)/%/3_place.sha
+	$(call flow_run,$*,3_place,$(openroad_run) $(FLOW_LIB)/place.tcl)
+	@cat $(FB)/$*/reports/place_summary.txt
+
+# ------------------------------------------------------------------------------
+# Abstract views of a partition, one corner a session
+# ------------------------------------------------------------------------------
+
+$(FB)/%/4_views.sha: $(FB)/%/3_place.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/views.tcl)
+
+$(FB)/%/views/stamp: $(FB)/%/4_views.sha
+	$(call flow_run,$*,4_views_lef,FLOW_VIEW=lef $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,4_views_ss,FLOW_VIEW=SS $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,4_views_ff,FLOW_VIEW=FF $(openroad_run) $(FLOW_LIB)/views.tcl)
+	@touch $@
+
+$(FB)/%.lef $(FB)/%_ss.lib $(FB)/%_ff.lib: $$(dir $(FB)/$$*)stamp
+	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Targets by level
+# ------------------------------------------------------------------------------
+
+.PHONY: synth-% floorplan-% place-% views-% ci-place-slice
+
+synth-%: $(FB)/$$(flow_level_$$*)/1_synth.v ;
+floorplan-%: $(FB)/$$(flow_level_$$*)/2_floorplan.odb ;
+place-%: $(FB)/$$(flow_level_$$*)/3_place.odb ;
+views-%: $(FB)/$$(flow_level_$$*)/views/stamp ;
+
+# CI: the main partition through global placement. Each stage fails on its own
+# checks, so a pass here means the slice placed with every check clean.
+ci-place-slice: place-slice
+	@grep -H . $(FB)/mdf_slice/reports/place_summary.txt

@@ -1,0 +1,249 @@
+# ==============================================================================
+# scan.tcl : scan flop swap and chain stitching by odb
+# ==============================================================================
+
+# scan_replace crashes on this kit, so the swap is done on the database. Each
+# flop is rebuilt under its own name with its scan twin, and SE goes to scan_en.
+proc scan_swap {scan_enable} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set enable_net [$block findNet $scan_enable]
+    if {$enable_net eq "NULL"} {
+        utl::error FLW 10 "Scan enable net $scan_enable not found."
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![regexp {^(DFF[HL]QNx[0-9])_ASAP7_75t_(\w+)$} $master_name -> base vt]} {
+            continue
+        }
+        set twin [$db findMaster [dict get $::scan_twin $base]_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set origin [$inst getOrigin]
+        $inst rename ${name}_plain
+        set scan_inst [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_inst findITerm $pin] connect $net
+            }
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        odb::dbInst_destroy $inst
+        incr swapped
+    }
+
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        foreach pattern $::no_scan_twin {
+            if {[string match $pattern $name]} {
+                utl::error FLW 11 "[$inst getName] is a $name, which has no scan twin."
+            }
+        }
+    }
+    utl::info FLW 12 "Swapped $swapped flops for their scan twins."
+    return $swapped
+}
+
+# Flops of one chain in a serpentine over rows of the given height
+proc scan_order {flops row_pitch} {
+    set rows {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        set row [expr {int([$box yMin] / $row_pitch)}]
+        dict lappend rows $row [list [$box xMin] $inst]
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set members [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$forward} {
+            set members [lreverse $members]
+        }
+        foreach member $members {
+            lappend order [lindex $member 1]
+        }
+        set forward [expr {!$forward}]
+    }
+    return $order
+}
+
+# Flops whose D a net reaches, through at most depth inverters or buffers.
+# Synthesis puts an inverter behind the QN of a synchronizer stage.
+proc flops_fed_by {net depth} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$inst findITerm SI] ne "NULL"} {
+            if {$pin eq "D"} {
+                lappend flops $inst
+            }
+            continue
+        }
+        if {$depth > 0 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend flops {*}[flops_fed_by $output [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $flops
+}
+
+# Chains by location: flops are cut into equal vertical strips, west to east,
+# and strip k is chain k, threaded up and down its rows. A synchronizer's first
+# stage travels with the flop that it feeds, so no chain ends on it.
+proc scan_stitch {chain_count scan_in scan_out sync_first_stages} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set flops {}
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        set name [$inst getName]
+        set first 0
+        foreach pattern $sync_first_stages {
+            if {[string match $pattern $name]} { set first 1 }
+        }
+        if {$first} {
+            set next [flops_fed_by [[$inst findITerm QN] getNet] 4]
+            if {[llength $next] != 1} {
+                utl::error FLW 13 "Synchronizer stage $name feeds [llength $next] flops."
+            }
+            dict set pairs [lindex $next 0] $inst
+            continue
+        }
+        lappend flops [list [[$inst getBBox] xMin] $inst]
+    }
+
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+        set strip {}
+        foreach member [lrange $flops $first $last] {
+            lappend strip [lindex $member 1]
+        }
+        set ordered {}
+        foreach inst [scan_order $strip [expr {10.0 * $dbu}]] {
+            if {[dict exists $pairs $inst]} {
+                lappend ordered [dict get $pairs $inst]
+            }
+            lappend ordered $inst
+        }
+        lappend chains $ordered
+    }
+
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set members [lindex $chains $chain]
+        set in_port  [$block findBTerm "$scan_in\[$chain\]"]
+        set out_port [$block findBTerm "$scan_out\[$chain\]"]
+        if {$in_port eq "NULL" || $out_port eq "NULL"} {
+            utl::error FLW 14 "Scan port $scan_in\[$chain\] or $scan_out\[$chain\] not found."
+        }
+
+        # Negative-edge flops lead, so every bit crosses one edge per shift.
+        set falling {}
+        set rising {}
+        foreach inst $members {
+            if {[string match SDFL* [[$inst getMaster] getName]]} {
+                lappend falling $inst
+            } else {
+                lappend rising $inst
+            }
+        }
+        set members [concat $falling $rising]
+
+        set source_net [$in_port getNet]
+        foreach inst $members {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $source_net
+            set source_net [[$inst findITerm QN] getNet]
+        }
+
+        # scan_out comes from the RTL tied low. The port leaves the tie net for
+        # the last flop's output net.
+        $out_port disconnect
+        $out_port connect $source_net
+        lappend lengths [llength $members]
+    }
+    return $lengths
+}
+
+# Items {x y payload} in groups of at most size, by median cuts on the wider axis
+proc split_by_location {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 0]
+        lappend ys [lindex $item 1]
+    }
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_span >= $y_span ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Buffer tree on a net of many scattered loads. repair_design chains its
+# buffers along such a net (scan_en to every SE pin came out 30 buffers deep),
+# so the loads are cut into local groups, each with a buffer at its centre,
+# and the buffers are grouped again up to the driver.
+proc fanout_tree {net_name leaf_cell branch_cell leaf_size branch_size} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set level 0
+    set cell $leaf_cell
+    set size $leaf_size
+    while {$level == 0 || [llength [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]] > $branch_size} {
+        set nodes {}
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            # A partition's pin joins the tree at the branch level, since it
+            # stands apart from the flops and carries its own wire load.
+            if {$level == 0 && [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend nodes [list [expr {int($x)}] [expr {int($y)}] $pin]
+        }
+        set index 0
+        foreach group [split_by_location $nodes $size] {
+            set x_sum 0
+            set y_sum 0
+            set pins {}
+            foreach node $group {
+                lassign $node x y pin
+                incr x_sum $x
+                incr y_sum $y
+                lappend pins $pin
+            }
+            set count [llength $group]
+            set location [list [expr {double($x_sum) / $count / $dbu}] [expr {double($y_sum) / $count / $dbu}]]
+            set name ${net_name}_tree_${level}_$index
+            insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
+                -location $location -buffer_name $name -net_name $name
+            incr index
+        }
+        set cell $branch_cell
+        set size $branch_size
+        incr level
+    }
+    utl::info FLW 16 "Buffer tree on $net_name: $level levels."
+}

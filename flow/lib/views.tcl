@@ -1,0 +1,25 @@
+# ==============================================================================
+# views.tcl : abstract LEF or one corner's timing view
+# ==============================================================================
+
+# Each corner is written in a session of its own. With several loaded, every
+# view gets the slow corner's clock-to-output, which hides hold at the top.
+set view $::env(FLOW_VIEW)
+if {$view ne "lef"} {
+    set session_corners [list $view]
+}
+set session_db $::env(FLOW_BUILD)/3_place.odb
+source $::env(FLOW_DIR)/lib/session.tcl
+file mkdir $build/views
+
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$design_name.lef
+} else {
+    # The view is written without the SDC's driving cell, which
+    # write_timing_model would otherwise count into every arc.
+    set ::timing_model_view 1
+    source $flow_dir/lib/constraints.tcl
+    estimate_parasitics -placement
+    set suffix [string tolower $view]
+    write_timing_model -library_name ${design_name}_$suffix $build/views/${design_name}_$suffix.lib
+}
