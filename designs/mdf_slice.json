@@ -46,13 +46,24 @@
       "model/mdf_model.sv",
       "tb/mdf_queue_manager.sv",
       "tb/mdf_scoreboard.sv",
+      "tb/mdf_bench.sv",
       "tb/mdf_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=config_order",
+      "+test=reset",
+      "+test=link_credits",
+      "+test=backpressure +seed=5",
+      "+test=drops",
+      "+test=tables",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_slice0"
   },
