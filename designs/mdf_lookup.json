@@ -71,7 +71,8 @@
   "model": "model/mdf_model.sv",
   "macros": [
     "fakeram7_256x34",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,6 +20,10 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram_256x128"
 
+# Model only: the slices' group table, which the bench simulates around the lookup
+[[macro]]
+name = "fakeram_256x64"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -20,6 +20,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Model only: the lookup's nickname ways, which the bench simulates around the slice
+[[macro]]
+name = "fakeram7_256x34"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

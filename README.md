@@ -1,0 +1,73 @@
+# BonettePass-MDF
+
+BonettePass-MDF is the TRILL multi-destination forwarder of one ingress
+pipeline of a 64-port data-center bridge. It takes one 256-bit descriptor per
+cycle from the ingress parser, selects one of 8 distribution trees, checks the
+reverse path of transit frames and replicates each frame into 128-bit copy
+descriptors on four credit links to the queue manager, one link for each group
+of 16 ports. It is built on ASAP7 with one core clock of 941 ps (1.0627 GHz).
+The top level `mdf_top` holds the lookup partition `mdf_lookup` once and the
+egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
+
+![Placed egress slice](doc/images/mdf_slice_place.png)
+
+The picture shows the placed egress slice (run P1 below): the two pruning
+macros at the west and east edges, the group macro beside the west one, and
+the band along the south edge that faces the spine.
+
+## Targets and results
+
+Each figure below names the run that made it. Runs are listed in
+`runs/runs.csv` and recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock period, func | 941 ps at SS, 0.63 V, 100 C | placed setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, ideal-clock abstracts) | P1 |
+| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL) | B1 |
+| First copy after acceptance | at most 18 cycles | 15 cycles (RTL) | B1 |
+| Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | P1 |
+| Partition utilization at the floorplan | 53% | 52.7% (slice), 29.7% (lookup) | P1 |
+| SLVT share | at most 28% of cells | 0% after placement | P1 |
+| Setup and hold, both modes, SS and FF, extracted | no violation | not yet run | |
+| Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | not yet run | |
+| Static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
+
+Figures that rest on the fakeram SRAM models, which have a typical view only,
+are estimates.
+
+## State
+
+The design is not signed off. The RTL, the testbench and the constraints of
+every level exist, and every level is synthesized at full size and placed on
+its designed floorplan. Clock trees, routing and the full sign-off runs are
+open, and every known miss is listed in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, file list in `rtl/files.f` |
+| `model/`, `tb/` | Reference model and the self-checking top-level testbench |
+| `constraints/` | SDC for each level in the modes `func` and `shift`, and the flow's own set |
+| `flow/` | Tcl flow library and the settings, floorplan and clock scripts of each level |
+| `scripts/` | The project's own checks beside sign-off |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `doc/` | Specification, interface, constraints, design review and integration notes |
+| `runs/` | Table of runs and the records of the runs that decided something |
+
+## Building and testing
+
+The tools needed are OpenROAD, Yosys (with read_slang), Verilator, Icarus
+Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts under
+`$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs `signoff run --only lock,design,bench,mutants` at every level, the
+flow through global placement of the slice (and of the lookup, with the top's
+floorplan, for the early checks), `signoff run --early` at every level and the
+floorplan and scan check. `make place-top` builds every level through
+placement, and the stages write one database each under `build/LEVEL/`.
