@@ -39,7 +39,28 @@ Lookup        ``mdf_lookup``  ``u_lookup``                  20,000         4 x f
 Egress slice  ``mdf_slice``   ``u_slice0`` to ``u_slice3``  20,000 each    2 x fakeram_256x128, 1 x fakeram_256x64
 ============  ==============  ============================  =============  ========================================
 
-This gives 54,000 unique and 114,000 placed cells and 18 SRAMs. Slice k serves
+This gives 54,000 unique and 114,000 placed cells and 18 SRAMs.
+
+The first synthesis of each level at full size gave the counts below, from
+the flow's synthesis report of run P1 (standard cells, before scan, clock tree
+and repair).
+
+============  =============  =================  ================
+Level         Planned cells  Synthesized cells  Placed cells
+============  =============  =================  ================
+Top           14,000         3,391              3,825
+Lookup        20,000         7,189              7,319
+Egress slice  20,000         16,143             16,270
+============  =============  =================  ================
+
+Every level is below its estimate with its function complete, and no logic
+is added to reach a size. The large tables are SRAMs, the CRC trees, tag
+compares and mask ANDs map into few complex cells, and the register tables are
+flop banks behind clock gates. The top holds only the intake, the issue gate, the stations and the
+return registers (1,376 flops), and the lookup holds 1,820 flops beside its
+six SRAMs. The slice is the largest level because of its copy queue, its 16
+port MACs and VLANs and its 16 copy counters. The whole design places about
+76,000 cells against the plan's 114,000. Slice k serves
 ports 16k to 16k+15 and reads its number from the strap input ``slice_id``,
 which the top level ties. Each SRAM, the clock gate (ICGx1, with SE driven by
 ``scan_en``) and the two-flop reset synchronizer sit behind wrapper modules.
