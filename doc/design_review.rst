@@ -63,7 +63,7 @@ The faults are listed below.
        counters count copies in the order in which they leave, and the
        interface states this as an exception to the write order (section
        8.2).
-     - ``backpressure``, with a clear while copies are queued
+     - ``config_order``, with a clear while copies are queued
    * - F4
      - Registers with a reset value sit behind clock gates that only their
        enable opens, and no enable is high in reset. From an all-ones start
@@ -81,7 +81,7 @@ The faults are listed below.
      - The link credit counter is zero after reset, and the queue manager
        grants credits only after the rise of ``copy_link_up`` (interface,
        section 6.3).
-     - ``reset_credits``, with credits held by the queue-manager model
+     - ``link_credits``, with credits held by the queue-manager model
    * - F6
      - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates.
        The gated registers are untimed and shift hold is not repaired, while
@@ -160,4 +160,4 @@ The faults are listed below.
      - The queue manager sends no credit until it has sampled
        ``copy_link_up`` high, and the slice ignores credit pulses up to and
        including the cycle of the rise (interface, section 6.3).
-     - ``reset_credits``, with credit pulses around the rise
+     - ``link_credits``, with credit pulses around the rise

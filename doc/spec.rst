@@ -569,6 +569,6 @@ Outline                         about 1.5:1, east-west                      floo
 Routing layers                  section 12                                  floorplan check in CI, sign-off routing
 SLVT cells                      28% at most                                 cell-mix count in ``make signoff``
 Scan chains                     8 a level, balanced within 10%              scan check in CI, scan shift simulation
-Reset                           8 cycles at least                           testbench runs ``reset`` and ``reset_credits``
+Reset                           8 cycles at least                           testbench runs ``reset`` and ``link_credits``
 Control outputs after reset     never unknown                               four-state simulation
 ==============================  ==========================================  ========================================================================

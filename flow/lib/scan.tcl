@@ -173,12 +173,38 @@ proc scan_stitch {chain_count scan_in scan_out sync_first_stages} {
         }
 
         # scan_out comes from the RTL tied low. The port leaves the tie net for
-        # the last flop's output net.
+        # the last flop's output net, and the tie and its buffers go, or the
+        # netlist drives the port twice.
+        set tie_net [$out_port getNet]
         $out_port disconnect
         $out_port connect $source_net
+        remove_unloaded $tie_net
         lappend lengths [llength $members]
     }
     return $lengths
+}
+
+# A net that feeds nothing, with the cells that drive only it, back to the tie
+proc remove_unloaded {net} {
+    if {$net eq "NULL"} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]] > 0} return
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unloaded $input
+    }
 }
 
 # Items {x y payload} in groups of at most size, by median cuts on the wider axis
@@ -238,7 +264,7 @@ proc fanout_tree {net_name leaf_cell branch_cell leaf_size branch_size} {
             set location [list [expr {double($x_sum) / $count / $dbu}] [expr {double($y_sum) / $count / $dbu}]]
             set name ${net_name}_tree_${level}_$index
             insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
-                -location $location -buffer_name $name -net_name $name
+                -location $location -buffer_name $name -net_name ${name}_net
             incr index
         }
         set cell $branch_cell
