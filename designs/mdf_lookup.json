@@ -63,7 +63,8 @@
       "+test=tables",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=counters"
     ],
     "instance": "dut.u_lookup"
   },

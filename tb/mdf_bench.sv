@@ -79,6 +79,7 @@ package mdf_bench_pkg;
     int            gap_percent;
     longint        accepted;
     longint        accepted_since_reset;
+    bit            offer_in_reset;
 
     // Response port
     int            response_mode;
@@ -209,22 +210,26 @@ package mdf_bench_pkg;
 
     // The parser side is held off during the first cycles of a reset, when
     // the intake may still take a descriptor that the reset then loses.
+    // Runs that aim packets at those cycles set offer_in_reset, and what the
+    // intake takes then is lost and never reaches the scoreboard.
     function void drive_descriptor();
       bit offer;
       if (!driving && send_queue.size() > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
         driving        = 1'b1;
         driving_packet = send_queue.pop_front();
       end
-      offer      = driving && monitor_on && !(in_reset && cycle < fall_cycle + RESET_SETTLE);
+      offer      = driving && monitor_on
+                && (offer_in_reset || !(in_reset && cycle < fall_cycle + RESET_SETTLE));
       desc_valid = offer;
       desc_data  = driving_packet;
       if (offer && desc_ready) begin
         accepted++;
-        if (accepted_since_reset == 0)
-          first_accept_cycle = cycle;
-        accepted_since_reset++;
-        if (!in_reset)
+        if (!in_reset) begin
+          if (accepted_since_reset == 0)
+            first_accept_cycle = cycle;
+          accepted_since_reset++;
           board.accept(driving_packet, cycle);
+        end
         driving = 1'b0;
       end
     endfunction
@@ -356,13 +361,21 @@ package mdf_bench_pkg;
     // ------------------------------------------------------------------------
 
     // Reserved bits are filled at random, since the block must ignore them.
-    task send(bit [255:0] packet);
+    function bit [255:0] with_reserved(bit [255:0] packet);
       if (packet[255])
         packet[254:84] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
       else
         packet[253:183] = {$urandom(), $urandom(), $urandom()};
-      send_queue.push_back(packet);
+      return packet;
+    endfunction
+
+    task send(bit [255:0] packet);
+      send_queue.push_back(with_reserved(packet));
     endtask
+
+    function bit [63:0] nonzero_word();
+      return {$urandom(), $urandom()} | (64'd1 << $urandom_range(63));
+    endfunction
 
     task write_config(bit [2:0] target, bit [3:0] table_code, bit [11:0] address,
                       bit [63:0] data);
@@ -498,7 +511,7 @@ package mdf_bench_pkg;
       return record;
     endfunction
 
-    task add_bridge(bit clean);
+    task add_bridge(bit clean, int way_choice = -1);
       bit [15:0] nickname;
       int        way;
       bit [7:0]  row;
@@ -506,7 +519,7 @@ package mdf_bench_pkg;
       do
         nickname = 16'($urandom());
       while (nickname_taken(nickname));
-      way = $urandom_range(3);
+      way = (way_choice < 0) ? $urandom_range(3) : way_choice;
       row = nickname_hash(way, nickname);
       for (int i = 0; i < WAYS && way_row_used[way][row]; i++) begin
         way = (way + 1) % WAYS;
@@ -1065,6 +1078,55 @@ package mdf_bench_pkg;
       end
     endtask
 
+    // Rows that hold data, by table code
+    function bit [11:0] lookup_row_of(int code);
+      if (code < WAYS) begin
+        foreach (bridge_way[i])
+          if (bridge_way[i] == code)
+            return 12'(nickname_hash(code, bridge_nickname[i]));
+        return 12'd0;
+      end
+      case (code)
+        LOOKUP_ADJACENCY:  return 12'(bridge_number(0));
+        LOOKUP_TREE_ROOT:  return 12'd3;
+        LOOKUP_HASH_TREE:  return 12'd7;
+        LOOKUP_DROP_COUNT: return 12'd5;
+        default:           return 12'd0;
+      endcase
+    endfunction
+
+    function bit [11:0] slice_row_of(int code);
+      case (code)
+        SLICE_PRUNING:    return 12'(2 * domain_list[0] + 1);
+        SLICE_GROUP:      return 12'(group_list[0] >> 2);
+        SLICE_TREE_MASK:  return 12'd2;
+        SLICE_COPY_COUNT: return 12'd5;
+        default:          return 12'd3;
+      endcase
+    endfunction
+
+    // Target 7 between ordinary traffic
+    task target_none_sweep();
+      for (int code = 0; code < 16; code++) begin
+        write_config(TARGET_NONE, 4'(code), lookup_row_of(code), nonzero_word());
+        send(make_descriptor(PROFILE_FLOOD));
+        write_config(TARGET_NONE, 4'(code), slice_row_of(code), nonzero_word());
+        read_config(TARGET_NONE, 4'(code), lookup_row_of(code));
+        send(make_descriptor(PROFILE_FLOOD));
+        read_config(TARGET_NONE, 4'(code), slice_row_of(code));
+        read_config(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'(code % TREES));
+      end
+      wait_sent();
+      for (int code = 0; code < 10; code++)
+        read_config(TARGET_LOOKUP, 4'(code), lookup_row_of(code));
+      for (int s = 1; s <= SLICES; s++)
+        for (int code = 0; code < 6; code++)
+          read_config(3'(s), 4'(code), slice_row_of(code));
+      for (int i = 0; i < 8; i++)
+        send(make_descriptor(PROFILE_FLOOD));
+      drain();
+    endtask
+
     task test_config_order();
       longint     responses;
       int         first;
@@ -1192,6 +1254,9 @@ package mdf_bench_pkg;
       write_config(TARGET_SLICE0, 4'd9, 12'd3, 64'hFFFF_FFFF_FFFF);
       write_config(TARGET_TOP, TOP_STATUS, 12'd0, 64'd0);
 
+      // Target 7 with every table code, on rows that hold data
+      target_none_sweep();
+
       // Ordinary accesses afterwards
       read_config(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'd1);
       read_config(TARGET_SLICE0, SLICE_SOURCE_MAC, 12'd3);
@@ -1206,7 +1271,7 @@ package mdf_bench_pkg;
     endtask
 
     // ------------------------------------------------------------------------
-    // Run: resets
+    // Reset helpers
     // ------------------------------------------------------------------------
 
     task check_first_access(string where);
@@ -1223,6 +1288,246 @@ package mdf_bench_pkg;
           send(make_descriptor(PROFILE_MULTICAST));
       end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Reset: tables with data at their edges
+    // ------------------------------------------------------------------------
+
+    localparam int EDGE_ROWS = 7;
+
+    // Both ends of every macro, the middle, and rows around cycle 100 of a
+    // table clear, which is where the second reset of a pair cuts it short
+    function bit [7:0] edge_row(int index);
+      case (index)
+        0:       return 8'd0;
+        1:       return 8'd1;
+        2:       return 8'd99;
+        3:       return 8'd100;
+        4:       return 8'd127;
+        5:       return 8'd128;
+        default: return 8'd255;
+      endcase
+    endfunction
+
+    task fill_table_edges();
+      bit [7:0] row;
+      for (int i = 0; i < EDGE_ROWS; i++) begin
+        row = edge_row(i);
+        for (int w = 0; w < WAYS; w++)
+          write_config(TARGET_LOOKUP, 4'(w), 12'(row), nonzero_word() | 64'h2_0000_0000);
+        for (int m = 0; m < 2; m++) begin
+          write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b0, row}, nonzero_word());
+          write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b1, row}, nonzero_word());
+          write_config(TARGET_ALL_SLICES, SLICE_PRUNING, {2'b00, 1'(m), row, 1'b0}, nonzero_word());
+          write_config(TARGET_ALL_SLICES, SLICE_PRUNING, {2'b00, 1'(m), row, 1'b1}, nonzero_word());
+        end
+        write_config(TARGET_ALL_SLICES, SLICE_GROUP, 12'(row), nonzero_word());
+      end
+
+      // Registers
+      for (int t = 0; t < TREES; t++) begin
+        write_config(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'(t), nonzero_word());
+        write_config(TARGET_ALL_SLICES, SLICE_TREE_MASK, 12'(t), nonzero_word());
+      end
+      for (int i = 0; i < 16; i++)
+        write_config(TARGET_LOOKUP, LOOKUP_HASH_TREE, 12'(i), 64'($urandom_range(7, 1)));
+      write_config(TARGET_LOOKUP, LOOKUP_LOCAL_NICK, 12'd0, nonzero_word());
+      write_config(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0, 64'($urandom_range(63, 1)));
+      for (int p = 0; p < LOCAL_PORTS; p += 15) begin
+        write_config(TARGET_ALL_SLICES, SLICE_SOURCE_MAC, 12'(p), nonzero_word());
+        write_config(TARGET_ALL_SLICES, SLICE_VLAN, 12'(p), nonzero_word());
+      end
+    endtask
+
+    task read_table_edges();
+      bit [7:0] row;
+      for (int i = 0; i < EDGE_ROWS; i++) begin
+        row = edge_row(i);
+        for (int w = 0; w < WAYS; w++)
+          read_config(TARGET_LOOKUP, 4'(w), 12'(row));
+        for (int m = 0; m < 2; m++) begin
+          read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b0, row});
+          read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b1, row});
+        end
+        for (int s = 1; s <= SLICES; s++) begin
+          for (int m = 0; m < 2; m++) begin
+            read_config(3'(s), SLICE_PRUNING, {2'b00, 1'(m), row, 1'b0});
+            read_config(3'(s), SLICE_PRUNING, {2'b00, 1'(m), row, 1'b1});
+          end
+          read_config(3'(s), SLICE_GROUP, 12'(row));
+        end
+      end
+
+      // Registers
+      for (int t = 0; t < TREES; t++)
+        read_config(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'(t));
+      for (int i = 0; i < 16; i++)
+        read_config(TARGET_LOOKUP, LOOKUP_HASH_TREE, 12'(i));
+      read_config(TARGET_LOOKUP, LOOKUP_LOCAL_NICK, 12'd0);
+      read_config(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0);
+      for (int s = 1; s <= SLICES; s++) begin
+        for (int t = 0; t < TREES; t++)
+          read_config(3'(s), SLICE_TREE_MASK, 12'(t));
+        for (int p = 0; p < LOCAL_PORTS; p += 15) begin
+          read_config(3'(s), SLICE_SOURCE_MAC, 12'(p));
+          read_config(3'(s), SLICE_VLAN, 12'(p));
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset: adjacency records gone
+    // ------------------------------------------------------------------------
+
+    // Frames on the arrival ports of records written before the reset must
+    // fail the reverse-path check on every tree.
+    task adjacency_after_reset();
+      bit [15:0] nicknames [$];
+      int        ways      [$];
+      bit [63:0] records   [$];
+      bit [15:0] roots     [TREES];
+      int        domains   [$];
+      int        groups    [$];
+      bit [255:0] packet;
+
+      // Two bridges in every way, so both halves of both macros hold records
+      clear_world();
+      pick_lists();
+      build_lookup(1'b1, 0);
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++)
+          add_bridge(1'b1, w);
+      build_slices(PROFILE_FLOOD);
+      drain();
+
+      foreach (bridge_nickname[i]) begin
+        nicknames.push_back(bridge_nickname[i]);
+        ways.push_back(bridge_way[i]);
+        records.push_back(adjacency_shadow[bridge_number(i)]);
+      end
+      foreach (root_nickname[t])
+        roots[t] = root_nickname[t];
+      domains = domain_list;
+      groups  = group_list;
+
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_LOOKUP, LOOKUP_ADJACENCY,
+                                            12'({2'(ways[0]), nickname_hash(ways[0], nicknames[0])}), 64'd0));
+      wait_ready();
+      check_first_access("adjacency read after reset");
+
+      // Everything but the adjacency table again
+      for (int t = 0; t < TREES; t++)
+        write_root(t, 1'b1, roots[t]);
+      write_config(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0, 64'd7);
+      foreach (nicknames[i]) begin
+        bridge_nickname.push_back(nicknames[i]);
+        bridge_way.push_back(ways[i]);
+        write_config(TARGET_LOOKUP, 4'(ways[i]), 12'(nickname_hash(ways[i], nicknames[i])),
+                     {30'd0, 1'b1, 9'd0, 8'hFF, nicknames[i]});
+      end
+      domain_list = domains;
+      group_list  = groups;
+      build_slices(PROFILE_FLOOD);
+      wait_sent();
+
+      foreach (nicknames[i]) begin
+        read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'(bridge_number(i)));
+        for (int t = 0; t < TREES; t++) begin
+          packet = transit_descriptor(i, 3'(t));
+          packet = with_field(packet, 24, 6, 6'(records[i][8 * t +: 6]));
+          send_drop(packet, DROP_REVERSE_PATH);
+        end
+      end
+      read_drop_counters();
+      drain();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset: configuration packets in flight
+    // ------------------------------------------------------------------------
+
+    // rst_n falls offset cycles after the first packet of the burst is
+    // offered (before it, for a negative offset) and stays low for the
+    // minimum length. The first packet after reset is offered from the rise.
+    task reset_in_flight(bit [255:0] burst [$], int offset, bit [255:0] first_packet);
+      clear_world();
+      offer_in_reset = 1'b1;
+      if (offset < 0) begin
+        reset_request = 1'b0;
+        tick(-offset);
+      end
+      foreach (burst[i])
+        send_queue.push_back(with_reserved(burst[i]));
+      if (offset > 0)
+        tick(offset);
+      reset_request = 1'b0;
+      tick();
+
+      // Burst cut off where the bench would hold the parser anyway
+      while (cycle < fall_cycle + RESET_SETTLE - 1)
+        tick();
+      send_queue.delete();
+      driving        = 1'b1;
+      driving_packet = with_reserved(first_packet);
+      offer_in_reset = 1'b0;
+
+      while (cycle < fall_cycle + RESET_CYCLES - 1)
+        tick();
+      reset_request = 1'b1;
+      tick();
+    endtask
+
+    // Offsets from -6 to 30 put every packet of the burst at every stage of
+    // its path, from the intake to the response port, when reset arrives.
+    task reset_sweep();
+      bit [255:0] burst [$];
+      bit [2:0]   slice_target;
+      for (int offset = -6; offset <= 30; offset++) begin
+        slice_target = 3'(1 + (offset + 6) % SLICES);
+
+        // Staging halves, rows 0, registers, two reads and two frames
+        burst.delete();
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_PRUNING, 12'd0, nonzero_word()));
+        burst.push_back(pack_config(1'b1, TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h000, nonzero_word()));
+        burst.push_back(with_field(make_descriptor(PROFILE_RANDOM), 254, 1, 0));
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_GROUP, 12'd0, nonzero_word()));
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_TREE_MASK, 12'd0, nonzero_word()));
+        burst.push_back(pack_config(1'b0, slice_target, SLICE_PRUNING, 12'd0, 64'd0));
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_PRUNING, 12'd1, nonzero_word()));
+        burst.push_back(with_field(make_descriptor(PROFILE_RANDOM), 254, 1, 1));
+        burst.push_back(pack_config(1'b1, TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h100, nonzero_word()));
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_SOURCE_MAC, 12'd0, nonzero_word()));
+        burst.push_back(pack_config(1'b1, TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'd0, nonzero_word()));
+        burst.push_back(pack_config(1'b0, TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h000, 64'd0));
+        burst.push_back(pack_config(1'b1, TARGET_ALL_SLICES, SLICE_PRUNING, 12'd2, nonzero_word()));
+        reset_in_flight(burst, offset, pack_config(1'b1, TARGET_ALL_SLICES, SLICE_PRUNING, 12'd3,
+                                                   nonzero_word()));
+        wait_ready();
+        check_first_access($sformatf("reset at offset %0d of a configuration burst", offset));
+
+        // High halves that take the staging registers as reset left them
+        write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h101, nonzero_word());
+        for (int s = 1; s <= SLICES; s++)
+          read_config(3'(s), SLICE_PRUNING, 12'd2);
+        read_config(slice_target, SLICE_PRUNING, 12'd3);
+        read_config(slice_target, SLICE_PRUNING, 12'd0);
+        read_config(slice_target, SLICE_PRUNING, 12'd1);
+        read_config(slice_target, SLICE_GROUP, 12'd0);
+        read_config(slice_target, SLICE_TREE_MASK, 12'd0);
+        read_config(slice_target, SLICE_SOURCE_MAC, 12'd0);
+        read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h001);
+        read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h101);
+        read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h000);
+        read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h100);
+        read_config(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'd0);
+        read_drop_counters();
+        drain();
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: resets
+    // ------------------------------------------------------------------------
 
     task test_reset();
       open_links();
@@ -1278,7 +1583,37 @@ package mdf_bench_pkg;
       read_table_samples();
       drain();
 
+      // Tables full at their edges, minimum reset from mid-traffic
+      response_mode = RESPONSE_ALWAYS;
+      credit_noise(0);
+      build_world(PROFILE_MULTICAST);
+      fill_table_edges();
+      traffic_burst(100);
+      while (send_queue.size() > 50)
+        tick();
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_SLICE0, SLICE_GROUP, 12'd0, 64'd0));
+      wait_ready();
+      check_first_access("reset with full table edges");
+      read_table_edges();
+      drain();
+
+      // Same, with a second reset about 100 cycles into the table clear
+      fill_table_edges();
+      wait_sent();
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_LOOKUP, 4'd3, 12'd255, 64'd0));
+      tick(100);
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_LOOKUP, 4'd0, 12'd0, 64'd0));
+      wait_ready();
+      check_first_access("reset during a table clear");
+      read_table_edges();
+      drain();
+
+      adjacency_after_reset();
+      reset_sweep();
+
       // Traffic still flows
+      response_mode        = RESPONSE_RANDOM;
+      response_low_percent = 30;
       build_world(PROFILE_MULTICAST);
       traffic_burst(150);
       finish_run();
@@ -1620,6 +1955,168 @@ package mdf_bench_pkg;
     // Run: tables
     // ------------------------------------------------------------------------
 
+    task wait_reads_done(int limit = 2000);
+      longint start;
+      wait_sent(limit);
+      start = cycle;
+      while (board.pending_reads() > 0 && cycle < start + limit)
+        tick();
+      if (board.pending_reads() > 0)
+        fail($sformatf("reads unanswered after %0d cycles", limit));
+    endtask
+
+    // A write and a read of one row in consecutive slots, with no read
+    // outstanding, so that the two meet inside the pipeline
+    task access_pair(bit [2:0] target, bit [3:0] table_code, bit [11:0] address, bit read_first);
+      bit [2:0] read_target;
+      read_target = (target == TARGET_ALL_SLICES) ? 3'($urandom_range(SLICES, 1)) : target;
+      wait_reads_done();
+      if (read_first) begin
+        read_config(read_target, table_code, address);
+        write_config(target, table_code, address, nonzero_word());
+        read_config(read_target, table_code, address);
+      end else begin
+        write_config(target, table_code, address, nonzero_word());
+        read_config(read_target, table_code, address);
+      end
+    endtask
+
+    // Staged row write with reads between
+    task row_pair(bit [2:0] target, bit [3:0] table_code, bit [11:0] low, bit [11:0] high);
+      bit [2:0] read_target;
+      read_target = (target == TARGET_ALL_SLICES) ? 3'($urandom_range(SLICES, 1)) : target;
+      wait_reads_done();
+      write_config(target, table_code, low, nonzero_word());
+      read_config(read_target, table_code, low);
+      wait_reads_done();
+      write_config(target, table_code, high, nonzero_word());
+      read_config(read_target, table_code, high);
+      read_config(read_target, table_code, low);
+    endtask
+
+    task back_to_back_accesses();
+      bit [11:0] row;
+      for (int order = 0; order < 2; order++) begin
+        for (int w = 0; w < WAYS; w++)
+          access_pair(TARGET_LOOKUP, 4'(w), 12'($urandom_range(255)), order[0]);
+        for (int m = 0; m < 2; m++) begin
+          row = 12'($urandom_range(255));
+          access_pair(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b1, row[7:0]}, order[0]);
+        end
+        access_pair(TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'($urandom_range(7)), order[0]);
+        access_pair(TARGET_LOOKUP, LOOKUP_HASH_TREE, 12'($urandom_range(15)), order[0]);
+        access_pair(TARGET_LOOKUP, LOOKUP_LOCAL_NICK, 12'd0, order[0]);
+        access_pair(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0, order[0]);
+        access_pair(TARGET_LOOKUP, LOOKUP_DROP_COUNT, 12'($urandom_range(5)), order[0]);
+        for (int s = 1; s <= SLICES + 1; s++) begin
+          access_pair(3'(s), SLICE_PRUNING, 12'($urandom_range(1023) | 1), order[0]);
+          access_pair(3'(s), SLICE_GROUP, 12'($urandom_range(255)), order[0]);
+          access_pair(3'(s), SLICE_TREE_MASK, 12'($urandom_range(7)), order[0]);
+          access_pair(3'(s), SLICE_SOURCE_MAC, 12'($urandom_range(15)), order[0]);
+          access_pair(3'(s), SLICE_VLAN, 12'($urandom_range(15)), order[0]);
+          access_pair(3'(s), SLICE_COPY_COUNT, 12'($urandom_range(15)), order[0]);
+        end
+      end
+
+      // 128-bit rows in halves
+      for (int m = 0; m < 2; m++) begin
+        row = 12'($urandom_range(255));
+        row_pair(TARGET_LOOKUP, LOOKUP_ADJACENCY, {2'b00, 1'(m), 1'b0, row[7:0]}, {2'b00, 1'(m), 1'b1, row[7:0]});
+        row = 12'($urandom_range(255));
+        for (int s = 1; s <= SLICES + 1; s++)
+          row_pair(3'(s), SLICE_PRUNING, {2'b00, 1'(m), row[7:0], 1'b0}, {2'b00, 1'(m), row[7:0], 1'b1});
+      end
+    endtask
+
+    // Staging registers across rows
+    task staging_reuse();
+      wait_reads_done();
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h011, nonzero_word());
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h111, nonzero_word());
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h0C0);
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h3C0, nonzero_word());
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h1FE, nonzero_word());
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h233, nonzero_word());
+      write_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h322, nonzero_word());
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h011);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h111);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h2C0);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h3C0);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h0FE);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h1FE);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h222);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h322);
+      read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'h233);
+
+      // Pruning staging in each slice
+      wait_reads_done();
+      for (int s = 1; s <= SLICES; s++)
+        write_config(3'(s), SLICE_PRUNING, 12'(2 * (60 + s)), nonzero_word());
+      write_config(TARGET_ALL_SLICES, SLICE_PRUNING, 12'(2 * 70 + 1), nonzero_word());
+      read_config(3'd2, SLICE_PRUNING, 12'(2 * 71));
+      write_config(3'd3, SLICE_PRUNING, 12'(2 * 300 + 1), nonzero_word());
+      write_config(TARGET_ALL_SLICES, SLICE_PRUNING, 12'(2 * 80), nonzero_word());
+      write_config(3'd1, SLICE_PRUNING, 12'(2 * 90 + 1), nonzero_word());
+      write_config(TARGET_ALL_SLICES, SLICE_PRUNING, 12'(2 * 400 + 1), nonzero_word());
+      for (int s = 1; s <= SLICES; s++) begin
+        read_config(3'(s), SLICE_PRUNING, 12'(2 * 70));
+        read_config(3'(s), SLICE_PRUNING, 12'(2 * 70 + 1));
+        read_config(3'(s), SLICE_PRUNING, 12'(2 * 300));
+        read_config(3'(s), SLICE_PRUNING, 12'(2 * 90));
+        read_config(3'(s), SLICE_PRUNING, 12'(2 * 400));
+      end
+    endtask
+
+    // Group reads between lookups
+    task group_read_between_lookups();
+      bit [255:0] packet;
+      int         row;
+      int         other;
+      set_groups(PROFILE_RANDOM);
+      for (int i = 0; i < 2; i++)
+        for (int s = 0; s < SLICES; s++)
+          write_group(s, group_list[i], ~group_shadow[s][group_list[i] >> 2][16 * (group_list[i] % 4) +: 16]);
+      row = group_list[0] >> 2;
+      for (int gap = 0; gap < 4; gap++)
+        for (int s = 1; s <= SLICES; s++) begin
+          wait_reads_done();
+          read_config(3'(s), SLICE_GROUP, 12'(row));
+          for (int i = 0; i < gap; i++)
+            write_config(3'(s), SLICE_TREE_MASK, 12'(i), 64'hFFFF);
+          for (int i = 0; i < 6; i++) begin
+            other  = group_list[1 + (i + gap) % (group_list.size() - 1)];
+            packet = with_field(make_descriptor(PROFILE_FLOOD), 39, 10, 10'(other));
+            send(packet);
+          end
+          write_group(s - 1, group_list[1], 16'($urandom()));
+          read_config(3'(s), SLICE_GROUP, 12'(group_list[1] >> 2));
+          send(with_field(make_descriptor(PROFILE_FLOOD), 39, 10, 10'(group_list[0])));
+          read_config(3'(s), SLICE_GROUP, 12'(row));
+        end
+      drain();
+    endtask
+
+    // Lookup table reads between lookups
+    task lookup_read_between_lookups();
+      bit [2:0] tree;
+      for (int gap = 0; gap < 3; gap++)
+        for (int b = 0; b < 4 && b < bridge_nickname.size() - 1; b++) begin
+          wait_reads_done();
+          if (gap[0])
+            read_config(TARGET_LOOKUP, 4'(bridge_way[b]), 12'(nickname_hash(bridge_way[b], bridge_nickname[b])));
+          else
+            read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'(bridge_number(b)));
+          for (int i = 0; i < gap; i++)
+            write_config(TARGET_LOOKUP, LOOKUP_HASH_TREE, 12'(i), 64'(hash_tree_world[i]));
+          for (int i = 0; i < 6; i++) begin
+            tree = pick_valid_tree();
+            send(transit_descriptor(b + 1 + i % (bridge_nickname.size() - b - 1), tree));
+          end
+          read_config(TARGET_LOOKUP, LOOKUP_ADJACENCY, 12'(bridge_number(b)));
+        end
+      drain();
+    endtask
+
     task test_tables();
       bit [63:0] value;
       int        address;
@@ -1765,6 +2262,14 @@ package mdf_bench_pkg;
         send(make_descriptor(PROFILE_FLOOD));
       drain();
 
+      // Reads between lookups, back-to-back accesses, staging reuse
+      response_mode = RESPONSE_ALWAYS;
+      group_read_between_lookups();
+      lookup_read_between_lookups();
+      back_to_back_accesses();
+      staging_reuse();
+      response_mode = RESPONSE_RANDOM;
+
       // Copy counters of every port, cleared and counted again
       for (int s = 1; s <= SLICES; s++)
         for (int p = 0; p < LOCAL_PORTS; p++)
@@ -1779,6 +2284,118 @@ package mdf_bench_pkg;
         for (int p = 6; p < 10; p++)
           read_config(3'(s), SLICE_COPY_COUNT, 12'(p));
       read_table_samples();
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: copy counters
+    // ------------------------------------------------------------------------
+
+    // Group 64 + k reaches ports k to 15 of every slice, so port p counts
+    // p + 1 copies of one stair. The stream group reaches port 10 + k of
+    // slice k alone.
+    localparam int STAIR_GROUP   = 64;
+    localparam int STREAM_GROUP  = 100;
+    localparam int STREAM_PORT   = 10;
+    localparam int STREAM_COPIES = 33000;
+    localparam int STREAM_CHECK  = 20000;
+
+    function bit [255:0] counter_descriptor(int group, bit [5:0] arrival_port);
+      forward_fields_t f;
+      f              = unpack_forward(pack_forward('0));
+      f.buffer       = 24'($urandom());
+      f.ingress      = 1'b1;
+      f.flow_key     = {$urandom(), $urandom(), $urandom()};
+      f.domain       = 9'd0;
+      f.group        = 10'(group);
+      f.arrival_port = arrival_port;
+      return pack_forward(f);
+    endfunction
+
+    task build_counter_world();
+      for (int t = 0; t < TREES; t++) begin
+        write_root(t, 1'b1, 16'(16'h200 + t));
+        write_config(TARGET_ALL_SLICES, SLICE_TREE_MASK, 12'(t), 64'hFFFF);
+      end
+      for (int i = 0; i < 16; i++)
+        write_config(TARGET_LOOKUP, LOOKUP_HASH_TREE, 12'(i), 64'(i % TREES));
+      write_config(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0, 64'd5);
+      write_pruning(-1, 0, '1);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < LOCAL_PORTS; k++)
+          write_group(s, STAIR_GROUP + k, 16'hFFFF << k);
+        write_group(s, STREAM_GROUP, 16'(1) << (STREAM_PORT + s));
+      end
+      write_port_registers();
+    endtask
+
+    // Arrival ports lie outside the group masks, except for k = 0, which
+    // loses port 15 of slice 3.
+    task send_stair();
+      for (int k = 0; k < LOCAL_PORTS; k++)
+        send(counter_descriptor(STAIR_GROUP + k, (k == 0) ? 6'd63 : 6'(k - 1)));
+      drain();
+    endtask
+
+    task read_stream_counters();
+      for (int s = 0; s < SLICES; s++)
+        read_config(3'(s + 1), SLICE_COPY_COUNT, 12'(STREAM_PORT + s));
+    endtask
+
+    task test_counters();
+      int     sent;
+      longint start_cycle;
+      longint start_responses;
+
+      cycle_limit = 100000;
+      open_links();
+      build_counter_world();
+      drain();
+
+      // Each port of one slice cleared in turn, later ports and slices read
+      send_stair();
+      start_cycle     = cycle;
+      start_responses = board.responses_seen;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int p = 0; p < LOCAL_PORTS; p++) begin
+          write_config(3'(s + 1), SLICE_COPY_COUNT, 12'(p), nonzero_word());
+          for (int q = p; q < LOCAL_PORTS; q++)
+            read_config(3'(s + 1), SLICE_COPY_COUNT, 12'(q));
+        end
+        for (int other = s + 1; other < SLICES; other++)
+          for (int q = 0; q < LOCAL_PORTS; q++)
+            read_config(3'(other + 1), SLICE_COPY_COUNT, 12'(q));
+      end
+      drain();
+      $display("read round trip %.1f cycles", real'(cycle - start_cycle) / real'(board.responses_seen - start_responses));
+
+      // Each port cleared in all slices at once
+      send_stair();
+      send_stair();
+      for (int p = 0; p < LOCAL_PORTS; p++) begin
+        write_config(TARGET_ALL_SLICES, SLICE_COPY_COUNT, 12'(p), nonzero_word());
+        for (int s = 1; s <= SLICES; s++) begin
+          read_config(3'(s), SLICE_COPY_COUNT, 12'(p));
+          read_config(3'(s), SLICE_COPY_COUNT, 12'((p + 1) % LOCAL_PORTS));
+        end
+      end
+      drain();
+
+      // One copy per cycle on one port of each slice, past bit 15
+      sent = 0;
+      while (sent < STREAM_COPIES) begin
+        while (send_queue.size() < 16 && sent < STREAM_COPIES) begin
+          send(counter_descriptor(STREAM_GROUP, 6'd0));
+          sent++;
+          if (sent == STREAM_CHECK)
+            read_stream_counters();
+        end
+        tick();
+      end
+      drain();
+      read_stream_counters();
+      for (int s = 1; s <= SLICES; s++)
+        read_config(3'(s), SLICE_COPY_COUNT, 12'(STREAM_PORT - 1 + s));
       finish_run();
     endtask
 
@@ -1854,6 +2471,7 @@ package mdf_bench_pkg;
       gap_percent           = 0;
       accepted              = 0;
       accepted_since_reset  = 0;
+      offer_in_reset        = 1'b0;
       response_mode         = RESPONSE_ALWAYS;
       response_low_percent  = 0;
       response_stretch      = 0;
@@ -1891,6 +2509,7 @@ package mdf_bench_pkg;
         "drops":        test_drops();
         "tables":       test_tables();
         "random":       test_random();
+        "counters":     test_counters();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           end_run();
