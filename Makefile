@@ -29,7 +29,7 @@ flow-ci: ci-place-slice scan-netlist-lookup scan-netlist-top
 # ----------------------------------------------------------------------------
 
 function-slice function-lookup function-top: function-%:
-	signoff run signoff/mdf_$*.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/mdf_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/mdf_$*.function
 
 bench:

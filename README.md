@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` at every level, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the
 flow through global placement of the slice (and of the lookup, with the top's
 floorplan, for the early checks), `signoff run --early` at every level and the
 floorplan and scan check. `make place-top` builds every level through
