@@ -41,15 +41,17 @@ define flow_run
 endef
 
 flow_block_views = $(foreach block,$(flow_blocks_$(1)),$(FB)/$(block)/views/$(block).lef \
-	$(FB)/$(block)/views/$(block)_ss.lib $(FB)/$(block)/views/$(block)_ff.lib)
+	$(FB)/$(block)/views/$(block)_slow.lib $(FB)/$(block)/views/$(block)_fast.lib)
 
 openroad_run = openroad -no_init -exit
 
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_views.sha \
-	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb
+.PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_cts.sha \
+	$(FB)/%/5_route.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
+	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb $(FB)/%/4_cts.odb \
+	$(FB)/%/5_route.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -90,31 +92,96 @@ $(FB)/%/3_place.odb: $(FB)/%/3_place.sha
 	@cat $(FB)/$*/reports/place_summary.txt
 
 # ------------------------------------------------------------------------------
-# Abstract views of a partition, one corner a session
+# Clock tree
 # ------------------------------------------------------------------------------
 
-$(FB)/%/4_views.sha: $(FB)/%/3_place.odb FORCE
+$(FB)/%/4_cts.sha: $(FB)/%/3_place.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
+	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/report.tcl $(FLOW_DIR)/$*/clock.tcl)
+
+$(FB)/%/4_cts.odb: $(FB)/%/4_cts.sha
+	$(call flow_run,$*,4_cts,$(openroad_run) $(FLOW_LIB)/cts.tcl)
+	@cat $(FB)/$*/reports/cts_summary.txt
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+
+$(FB)/%/5_route.sha: $(FB)/%/4_cts.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
+	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/report.tcl $(FLOW_DIR)/$*/route.tcl)
+
+$(FB)/%/5_route.odb: $(FB)/%/5_route.sha
+	$(call flow_run,$*,5_route,$(openroad_run) $(FLOW_LIB)/route.tcl)
+	@cat $(FB)/$*/reports/route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ------------------------------------------------------------------------------
+
+$(FB)/%/6_final.sha: $(FB)/%/5_route.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
+	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl)
+
+$(FB)/%/6_final.odb: $(FB)/%/6_final.sha
+	$(call flow_run,$*,6_final,$(openroad_run) $(FLOW_LIB)/final.tcl)
+	@cat $(FB)/$*/reports/final_summary.txt
+
+$(FB)/%/6_final.v $(FB)/%/6_final.def $(FB)/%/6_final.spef: $(FB)/%/6_final.odb
+	@test -f $@
+
+# The GDS takes the blocks' own GDS at the top, so those come first.
+flow_block_gds = $(foreach block,$(flow_blocks_$(1)),$(FB)/$(block)/6_final.gds)
+
+$(FB)/%/6_final.gds.sha: $(FB)/%/6_final.def $$(call flow_block_gds,$$*) FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/stream.py $(FLOW_LIB)/picture.py)
+
+$(FB)/%/6_final.gds: $(FB)/%/6_final.gds.sha
+	@mkdir -p $(FB)/$*/logs
+	@echo "[flow] $* 6_gds"
+	@cd $(CURDIR) && FLOW_LEVEL=$* FLOW_BLOCKS="$(flow_blocks_$*)" FLOW_BUILD_ROOT=$(FB) \
+	  klayout -zz -r $(FLOW_LIB)/stream.py > $(FB)/$*/logs/6_gds.log 2>&1 \
+	  || { tail -n 40 $(FB)/$*/logs/6_gds.log; echo "[flow] $* 6_gds failed"; exit 1; }
+	@cd $(CURDIR) && FLOW_LEVEL=$* FLOW_BUILD_ROOT=$(FB) \
+	  klayout -zz -r $(FLOW_LIB)/picture.py > $(FB)/$*/logs/6_picture.log 2>&1 \
+	  || { tail -n 40 $(FB)/$*/logs/6_picture.log; echo "[flow] $* 6_picture failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Abstract views of a routed partition, one corner a session
+# ------------------------------------------------------------------------------
+
+$(FB)/%/7_views.sha: $(FB)/%/6_final.odb $(FB)/%/6_final.spef FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/views.tcl)
 
-$(FB)/%/views/stamp: $(FB)/%/4_views.sha
-	$(call flow_run,$*,4_views_lef,FLOW_VIEW=lef $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,4_views_ss,FLOW_VIEW=SS $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,4_views_ff,FLOW_VIEW=FF $(openroad_run) $(FLOW_LIB)/views.tcl)
+$(FB)/%/views/stamp: $(FB)/%/7_views.sha
+	$(call flow_run,$*,7_views_lef,FLOW_VIEW=lef $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_slow,FLOW_VIEW=SS $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_fast,FLOW_VIEW=FF $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_typical,FLOW_VIEW=TT $(openroad_run) $(FLOW_LIB)/views.tcl)
 	@touch $@
 
-$(FB)/%.lef $(FB)/%_ss.lib $(FB)/%_ff.lib: $$(dir $(FB)/$$*)stamp
+$(FB)/%.lef $(FB)/%_slow.lib $(FB)/%_fast.lib $(FB)/%_typical.lib: $$(dir $(FB)/$$*)stamp
 	@test -f $@
 
 # ------------------------------------------------------------------------------
 # Targets by level
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-% floorplan-% place-% views-% ci-place-slice
+.PHONY: synth-% floorplan-% place-% cts-% route-% final-% gds-% views-% ci-place-slice flow-all
 
 synth-%: $(FB)/$$(flow_level_$$*)/1_synth.v ;
 floorplan-%: $(FB)/$$(flow_level_$$*)/2_floorplan.odb ;
 place-%: $(FB)/$$(flow_level_$$*)/3_place.odb ;
+cts-%: $(FB)/$$(flow_level_$$*)/4_cts.odb ;
+route-%: $(FB)/$$(flow_level_$$*)/5_route.odb ;
+final-%: $(FB)/$$(flow_level_$$*)/6_final.odb ;
+gds-%: $(FB)/$$(flow_level_$$*)/6_final.gds ;
 views-%: $(FB)/$$(flow_level_$$*)/views/stamp ;
+
+# Every level to GDS: the partitions, their views from the routed databases,
+# then the top. The top's floorplan already depends on the views and its GDS
+# on the partitions' GDS, so make keeps this order at any -j.
+flow-all: gds-slice gds-lookup gds-top
 
 # CI: the main partition through global placement. Each stage fails on its own
 # checks, so a pass here means the slice placed with every check clean.

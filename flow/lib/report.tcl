@@ -25,7 +25,7 @@ set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
 # Cells by kind and Vt
 # ------------------------------------------------------------------------------
 
-set counts [dict create logic 0 flops 0 taps 0 macros 0 buffers 0]
+set counts [dict create logic 0 flops 0 taps 0 fill 0 macros 0 buffers 0]
 set vt_counts [dict create L 0 R 0 SL 0]
 set cell_area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -38,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {[string match TAPCELL* $name]} {
         dict incr counts taps
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict incr counts fill
         continue
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -71,6 +75,7 @@ puts $report [format "%-24s %10d" "std cells" $cells]
 puts $report [format "%-24s %10d" "  flops" [dict get $counts flops]]
 puts $report [format "%-24s %10d" "  buffers" [dict get $counts buffers]]
 puts $report [format "%-24s %10d" "taps" [dict get $counts taps]]
+puts $report [format "%-24s %10d" "fill cells" [dict get $counts fill]]
 puts $report [format "%-24s %10d" "macros" [dict get $counts macros]]
 puts $report [format "%-24s %10.1f um2" "std cell area" $cell_area]
 puts $report [format "%-24s %10.1f %%" "utilization of rows" [expr {100.0 * $cell_area / $row_area}]]

@@ -59,7 +59,7 @@ foreach corner $session_corners {
         read_liberty {*}$corner_args [sram_liberty $master]
     }
     foreach block $hard_blocks {
-        read_liberty {*}$corner_args [block_view $block _[string tolower $corner].lib]
+        read_liberty {*}$corner_args [block_view $block _[dict get {SS slow FF fast TT typical} $corner].lib]
     }
 }
 

@@ -8,18 +8,20 @@ set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
     set session_corners [list $view]
 }
-set session_db $::env(FLOW_BUILD)/3_place.odb
+set session_db $::env(FLOW_BUILD)/6_final.odb
 source $::env(FLOW_DIR)/lib/session.tcl
 file mkdir $build/views
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design_name.lef
 } else {
-    # The view is written without the SDC's driving cell, which
-    # write_timing_model would otherwise count into every arc.
+    # The view is written from the routed layout with the tree built, so its
+    # arcs carry the partition's own clock latency, without the SDC's driving
+    # cell, which write_timing_model would otherwise count into every arc.
+    set ::clock_tree_built 1
     set ::timing_model_view 1
     source $flow_dir/lib/constraints.tcl
-    estimate_parasitics -placement
-    set suffix [string tolower $view]
+    read_spef $build/6_final.spef
+    set suffix [dict get {SS slow FF fast TT typical} $view]
     write_timing_model -library_name ${design_name}_$suffix $build/views/${design_name}_$suffix.lib
 }

@@ -1,0 +1,197 @@
+# ==============================================================================
+# clock.tcl : mdf_top trunk, spine tap and west branch
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set cts_trunk_buffer     BUFx12f_ASAP7_75t_L
+set cts_port_buffer      BUFx8_ASAP7_75t_L
+set cts_branch_step      55.0
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 50
+set cts_delay_buffer     BUFx4_ASAP7_75t_L
+set cts_setup_margin     0
+set cts_hold_margin      15
+
+# ------------------------------------------------------------------------------
+# Partitions and pins
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc box_um {box} {
+    set dbu $::dbu
+    return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                 [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+lassign [box_um [[$block findInst u_lookup] getBBox]] lookup_x1 lookup_y1 lookup_x2 lookup_y2
+lassign [box_um [[$block findInst u_slice0] getBBox]] west_x1 north_y1 west_x2 north_y2
+lassign [box_um [[$block findInst u_slice2] getBBox]] west_x1 south_y1 west_x2 south_y2
+lassign [box_um [[$block findInst u_slice1] getBBox]] east_x1 north_y1 east_x2 north_y2
+lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
+
+set clock_port [$block findBTerm clk]
+set channel_x [expr {($west_x2 + $east_x1) / 2.0}]
+set spine_y   [expr {($south_y2 + $north_y1) / 2.0}]
+
+# ------------------------------------------------------------------------------
+# Sinks by region
+# ------------------------------------------------------------------------------
+
+# Top sinks west of the west slice column (the west strip and the regions
+# above and below the lookup) hang on the west branch, the rest on the spine.
+set partition_pins {}
+set west_sinks {}
+set spine_sinks {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend partition_pins $pin
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $west_x1 * $dbu} {
+        lappend west_sinks $pin
+    } else {
+        lappend spine_sinks $pin
+    }
+}
+utl::info FLW 70 "Clock sinks: [llength $partition_pins] partitions, [llength $spine_sinks] spine, [llength $west_sinks] west."
+
+# insert_buffer appends a number to the names that it is given, so the
+# output net's own name is handed back.
+proc clock_buffer {name cell net pins x y} {
+    set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    set ::clock_buffers($name) [get_full_name $inst]
+    return [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk north in the channel between the slice columns
+# ------------------------------------------------------------------------------
+
+set all_sinks [concat $partition_pins $spine_sinks $west_sinks]
+set trunk [clock_buffer clock_trunk_0 $cts_trunk_buffer clk $all_sinks $channel_x [expr {$core_y1 + 2.0}]]
+set trunk [clock_buffer clock_trunk_1 $cts_trunk_buffer $trunk $all_sinks $channel_x [expr {($core_y1 + $spine_y) / 2.0}]]
+set tap   [clock_buffer clock_tap $cts_trunk_buffer $trunk $all_sinks $channel_x $spine_y]
+
+# ------------------------------------------------------------------------------
+# Partition clock ports
+# ------------------------------------------------------------------------------
+
+foreach pin $partition_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    # Each port buffer stands in the spine, two microns off the pin.
+    if {$y > $spine_y + 1.0} {
+        set y [expr {$y - 2.0}]
+    } elseif {$y < $spine_y - 1.0} {
+        set y [expr {$y + 2.0}]
+    } else {
+        set x [expr {$x + 2.0}]
+    }
+    set instance [[$iterm getInst] getName]
+    clock_buffer clock_port_$instance $cts_port_buffer $tap [list $pin] $x $y
+}
+
+# ------------------------------------------------------------------------------
+# Spine registers
+# ------------------------------------------------------------------------------
+
+set spine_root [clock_buffer clock_spine $cts_root_buffer $tap $spine_sinks $channel_x $spine_y]
+
+# ------------------------------------------------------------------------------
+# West branch beside the lookup
+# ------------------------------------------------------------------------------
+
+# The branch runs west in the spine to the channel east of the lookup, south
+# in that channel, and west through the region south of the lookup to the
+# strip, with a buffer every cts_branch_step.
+set lookup_channel_x [expr {($lookup_x2 + $west_x1) / 2.0}]
+set south_region_y   [expr {($core_y1 + $lookup_y1) / 2.0}]
+set strip_x          [expr {$lookup_x1 / 2.0}]
+set route [list $channel_x $spine_y $lookup_channel_x $spine_y \
+                $lookup_channel_x $south_region_y $strip_x $south_region_y]
+
+set points {}
+set carried 0.0
+foreach {x1 y1 x2 y2} [list {*}[lrange $route 0 3] {*}[lrange $route 2 5] {*}[lrange $route 4 7]] {
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set walked [expr {$cts_branch_step - $carried}]
+    while {$walked <= $length} {
+        set fraction [expr {$walked / $length}]
+        lappend points [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
+        set walked [expr {$walked + $cts_branch_step}]
+    }
+    set carried [expr {$length - ($walked - $cts_branch_step)}]
+}
+lappend points [list $strip_x $south_region_y]
+
+set branch $tap
+set index 0
+foreach point $points {
+    lassign $point x y
+    set branch [clock_buffer clock_west_$index $cts_trunk_buffer $branch $west_sinks $x $y]
+    incr index
+}
+set west_root $branch
+utl::info FLW 71 "West branch: $index buffers."
+
+# ------------------------------------------------------------------------------
+# Register trees below the spine and west roots
+# ------------------------------------------------------------------------------
+
+# The tree builder gets the two root nets and every gated net below them.
+# Left out, a gated net would get no tree, and the trunk would be buffered
+# again if the port net were given.
+set tree_nets [list $spine_root $west_root]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+    }
+}
+
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -repair_clock_nets -dont_use_dummy_load
+
+# ------------------------------------------------------------------------------
+# Top registers balanced to the partitions' mean arrival
+# ------------------------------------------------------------------------------
+
+proc top_flops_in {region} {
+    set pins {}
+    foreach pin [flop_clock_pins] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set west [expr {$x < $::west_x1 * $::dbu}]
+        if {($region eq "west") == $west} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# The spine and west roots take the bulk of the delay, and the gates and
+# leaves below them are then evened out to the same target.
+remove_tree_delay_buffers
+estimate_parasitics -placement
+set target [partition_mean_arrival $partition_pins]
+utl::info FLW 72 [format "Partition mean register arrival %.1f ps." $target]
+delay_branch [get_pins $clock_buffers(clock_spine)/A] [top_flops_in spine] $target $cts_delay_buffer
+delay_branch [get_pins $clock_buffers(clock_west_0)/A] [top_flops_in west] $target $cts_delay_buffer
+balance_clock_branches $target $cts_delay_buffer
+repair_clock_nets
+detailed_placement

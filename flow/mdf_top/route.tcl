@@ -1,0 +1,33 @@
+# ==============================================================================
+# route.tcl : mdf_top routing layers and fill cells
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Signals stop at M7, and M8 and M9 carry only the grid.
+set route_signal_layers     M2-M7
+set route_clock_layers      M4-M7
+set route_layer_adjustment  0.25
+set route_extra_adjustments {}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set route_setup_margin 0
+set route_hold_margin  8
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Each Vt flavour needs fill of its own implant, or the filler stops with
+# DPL-0050 beside the first cell that has none.
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$tag
+    }
+}

@@ -1,0 +1,12 @@
+run_id,level,stage_reached,wns_ps,tns_ps,hold_wns_ps,grt_overflow,drc_count,std_cell_area_um2,cells,utilization_pct,commit
+lookup-cts-01,mdf_lookup,cts stopped (CTS-0118),,,,,,,,,8bdc75c
+slice-cts-01,mdf_slice,cts stopped (CTS-0118),,,,,,,,,8bdc75c
+lookup-cts-02,mdf_lookup,4_cts,-31.5,-116.6,14.1,,,1522.0,11422,39.2,8bdc75c
+lookup-cts-03,mdf_lookup,4_cts,-0.9,-1.0,6.6,,,1428.3,10120,36.8,8bdc75c
+slice-cts-03,mdf_slice,4_cts,-52.0,-1138.5,7.6,,,3159.8,20636,62.6,8bdc75c
+lookup-route-03,mdf_lookup,route stopped at fill (DPL-0050),,,,0,,,,,8bdc75c
+slice-cts-04,mdf_slice,cts stopped (CTS-0105),,,,,,,,,8bdc75c
+lookup-cts-05,mdf_lookup,4_cts,-21.2,-49.6,7.6,,,1410.1,9846,36.3,40ba7de
+lookup-cts-06,mdf_lookup,4_cts,1.3,0.0,-127.0,,,1420.3,9978,36.6,bd985af
+slice-cts-07,mdf_slice,4_cts,-24.5,-262.0,7.7,,,3155.7,20623,62.5,380057a
+lookup-cts-07,mdf_lookup,4_cts,-1.3,-1.6,7.8,,,1431.6,10115,36.9,380057a
