@@ -14,6 +14,7 @@ foreach file [list $database $floorplan $flow_dir/$level/setup.tcl] {
         exit 1
     }
 }
+source $flow_dir/lib/kit.tcl
 source $flow_dir/$level/setup.tcl
 
 # ------------------------------------------------------------------------------
