@@ -42,7 +42,7 @@ Egress slice  ``mdf_slice``   ``u_slice0`` to ``u_slice3``  20,000 each    2 x f
 This gives 54,000 unique and 114,000 placed cells and 18 SRAMs.
 
 The first synthesis of each level at full size gave the counts below, from
-the flow's synthesis report of run P1 (standard cells, before scan, clock tree
+the flow's synthesis report of run place-01 (standard cells, before scan, clock tree
 and repair).
 
 ============  =============  =================  ================

@@ -11,36 +11,53 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Placed egress slice](doc/images/mdf_slice_place.png)
 
-The picture shows the placed egress slice (run P1 below): the two pruning
+The picture shows the placed egress slice (run place-01 below): the two pruning
 macros at the west and east edges, the group macro beside the west one, and
 the band along the south edge that faces the spine.
 
 ## Targets and results
 
 Each figure below names the run that made it. Runs are listed in
-`runs/runs.csv` and recorded in `runs/`.
+`runs/runs.csv` and recorded in `runs/`. No level has had a full sign-off run
+yet, so no figure below is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, func | 941 ps at SS, 0.63 V, 100 C | placed setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, ideal-clock abstracts) | P1 |
-| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL) | B1 |
-| First copy after acceptance | at most 18 cycles | 15 cycles (RTL) | B1 |
-| Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | P1 |
-| Partition utilization at the floorplan | 53% | 52.7% (slice), 29.7% (lookup) | P1 |
-| SLVT share | at most 28% of cells | 0% after placement | P1 |
+| Clock period, func, placed | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, against ideal-clock abstracts) | place-01 |
+| Clock period, func, after the clock tree | as above, clocks propagated | -1.3 ps (lookup), -24.5 ps (slice, on `scan_en` paths that only the flow constraints time) | lookup-cts-07, slice-cts-07 |
+| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL) | bench-02 |
+| First copy after acceptance | at most 18 cycles | 15 cycles (RTL) | bench-02 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 17, lookup 27 / 19, slice 30 / 20 | bench-02 |
+| Line and branch coverage | 90% | 100% at every level | bench-02 |
+| Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | place-01 |
+| Partition utilization at the floorplan | 53% | 52.6% (slice), 29.6% (lookup, listed as a miss) | place-01 |
+| SLVT share | at most 28% of cells | 0.5% (slice), 0.1% (lookup) after the clock tree | slice-cts-07, lookup-cts-07 |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not yet run | |
 | Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | not yet run | |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
+| DRC and LVS | no error beyond a stock block's | not yet run | |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
 are estimates.
 
 ## State
 
-The design is not signed off. The RTL, the testbench and the constraints of
-every level exist, and every level is synthesized at full size and placed on
-its designed floorplan. Clock trees, routing and the full sign-off runs are
-open, and every known miss is listed in `signoff/pending`.
+The design is not signed off. The RTL, the reference model and testbench, the
+constraints of every level and mode, and the flow through placement are in
+place, and every level is synthesized at full size and placed on its designed
+floorplan within the period. The clock trees of both partitions are built and
+their detailed routing is in progress; the top's clock tree and routing, the
+full sign-off runs, flat timing across both levels and the RTL freeze are
+open. Every known miss is listed in `signoff/pending`, and the testbench's
+known weaknesses are listed in `doc/verification.rst`.
+
+The project's own checks are in `scripts/`: the floorplan and scan check
+(`make check-floorplan`, seen to fail on a broken copy by
+`make check-floorplan-negative`), the four-state reset simulation
+(`make xsim`, seen to fail on a forced unknown by `make xsim-inject`), the scan
+shift simulation through every chain (`make scan-sim LEVEL=...`), and the
+SLVT share, channel, clock-tree and flat-timing scripts, which have not yet
+been run on routed databases.
 
 ## Layout of the repository
 
