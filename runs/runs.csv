@@ -10,3 +10,5 @@ lookup-cts-05,mdf_lookup,4_cts,-21.2,-49.6,7.6,,,1410.1,9846,36.3,40ba7de
 lookup-cts-06,mdf_lookup,4_cts,1.3,0.0,-127.0,,,1420.3,9978,36.6,bd985af
 slice-cts-07,mdf_slice,4_cts,-24.5,-262.0,7.7,,,3155.7,20623,62.5,380057a
 lookup-cts-07,mdf_lookup,4_cts,-1.3,-1.6,7.8,,,1431.6,10115,36.9,380057a
+lookup-route-07,mdf_lookup,5_route stopped (38 DRC after 7 iterations),4.9,0.0,7.6,0,38,1439.9,10229,37.1,f6f3d33
+slice-route-07,mdf_slice,5_route in detailed routing (8880 DRC after iteration 0),-24.2,-319.8,7.6,0,8880,3173.1,20870,62.8,f6f3d33

@@ -37,7 +37,6 @@ set fp_pin_layers  {M4 M5}
 # ------------------------------------------------------------------------------
 
 set pdn_m5_pitch  5.4
-set pdn_m5_offset 0.3
 set pdn_m6_pitch  5.4
 set pdn_m6_offset 0.513
 
