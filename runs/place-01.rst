@@ -15,7 +15,10 @@ floorplan with ``make ci-place-slice place-lookup`` and ``make place-top``
 (8 threads), against the flow constraints with ``scan_en`` free. The top was
 placed against abstracts written from the placed partitions, whose clocks are
 still ideal, so its slack is an estimate. The slice and lookup databases of
-commit 8bdc75c gave the same figures as the first placement.
+commit 8bdc75c gave the same figures as the first placement. The top was
+placed only in a scratch build, with its RTL as it stood before it was
+committed in 9ef1dc6, and it has not been placed again since, because its
+floorplan now takes the partitions' views from their routed databases.
 
 2 Result
 ========

@@ -1,4 +1,7 @@
 run_id,level,stage_reached,wns_ps,tns_ps,hold_wns_ps,grt_overflow,drc_count,std_cell_area_um2,cells,utilization_pct,commit
+place-01,mdf_slice,3_place,20.8,0.0,-9.7,,,2717.2,16270,53.8,8bdc75c
+place-01,mdf_lookup,3_place,48.1,0.0,-9.8,,,,7319,29.7,8bdc75c
+place-01,mdf_top,3_place in a scratch build before the top RTL was committed (9ef1dc6); not rerun,58.8,0.0,-0.4,,,,3825,2.3,8bdc75c
 lookup-cts-01,mdf_lookup,cts stopped (CTS-0118),,,,,,,,,8bdc75c
 slice-cts-01,mdf_slice,cts stopped (CTS-0118),,,,,,,,,8bdc75c
 lookup-cts-02,mdf_lookup,4_cts,-31.5,-116.6,14.1,,,1522.0,11422,39.2,8bdc75c
@@ -12,3 +15,6 @@ slice-cts-07,mdf_slice,4_cts,-24.5,-262.0,7.7,,,3155.7,20623,62.5,380057a
 lookup-cts-07,mdf_lookup,4_cts,-1.3,-1.6,7.8,,,1431.6,10115,36.9,380057a
 lookup-route-07,mdf_lookup,5_route stopped (38 DRC after 7 iterations),4.9,0.0,7.6,0,38,1439.9,10229,37.1,f6f3d33
 slice-route-07,mdf_slice,5_route in detailed routing (8880 DRC after iteration 0),-24.2,-319.8,7.6,0,8880,3173.1,20870,62.8,f6f3d33
+bench-01,all levels,RTL bench and mutants passed,,,,,,,,,7ae1577
+bench-02,all levels,RTL bench coverage and mutants passed,,,,,,,,,f46fff8
+ci-01,mdf_slice,make test passed in a clean checkout (7 min 53 s),,,,,,,,,e3e2617
