@@ -23,7 +23,7 @@ yet, so no figure below is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, func, placed | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, against ideal-clock abstracts) | place-01 |
+| Clock period, func, placed | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, scratch build against ideal-clock abstracts) | place-01 |
 | Clock period, func, after the clock tree | as above, clocks propagated | -1.3 ps (lookup), -24.5 ps (slice, on `scan_en` paths that only the flow constraints time) | lookup-cts-07, slice-cts-07 |
 | Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL) | bench-02 |
 | First copy after acceptance | at most 18 cycles | 15 cycles (RTL) | bench-02 |
