@@ -447,6 +447,28 @@ The slice height is set by its 84 um macros and the 16 um band beside them
 macro columns on each side and the logic between them, and its height follows
 from the area.
 
+The floorplans of this release are sized from the first synthesis instead, as
+listed below. The slice keeps the arrangement above. The lookup, with 1,152
+um2 of cells, is 86.4 um tall, so that every one of its macros spans the full
+height and no short row remains beside them: the ways stand in two columns of
+two at the west edge (one flush north and one flush south in each column) and
+the adjacency macros in two columns at the east edge, with one logic column
+of about 25 um between the two pin faces. Its pin channels are as wide as the
+two halos (4 um), because the fakeram models block M1 to M4 only and wires
+from pins that face a macro's back cross it on M5 and M6.
+
+=========  ====================  ======================  ==============================
+Level      Outline               Starting utilization    Run
+=========  ====================  ======================  ==============================
+Slice      92.9 x 101.5 um       52.6%                   place-01
+Lookup     92.8 x 86.4 um        52.9%                   lookup-fp-02
+Top        343.4 x 229.0 um      not a target            place-01 (first lookup size)
+=========  ====================  ======================  ==============================
+
+At the top the lookup stands one plain channel (12 um) west of the slice
+columns at half height, and the west strip takes the rest of the 1.5:1
+outline.
+
 10.2 Arrangement
 ----------------
 

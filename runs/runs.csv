@@ -18,3 +18,4 @@ slice-route-07,mdf_slice,5_route in detailed routing (8880 DRC after iteration 0
 bench-01,all levels,RTL bench and mutants passed,,,,,,,,,7ae1577
 bench-02,all levels,RTL bench coverage and mutants passed,,,,,,,,,f46fff8
 ci-01,mdf_slice,make test passed in a clean checkout (7 min 53 s),,,,,,,,,e3e2617
+lookup-fp-02,mdf_lookup,global route in a scratch checkout (detailed route stopped in its first pass),1.0,0.0,8.0,0,,1152.1,,52.9,e3e2617

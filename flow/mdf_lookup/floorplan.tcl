@@ -6,28 +6,32 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Nickname ways stand in two columns near the west (input) edge, two on the
-# north edge and two on the south edge, pins east. The adjacency macros stand
-# on the north edge near the east (output) edge, pins west. Each column pair
-# has a pin channel, and the logic lies between the pairs.
+# Every macro spans the full height: the ways in two columns of two near the
+# west (input) edge, pins east, and the adjacency macros in two columns near
+# the east (output) edge, pins west. The logic column between them is the only
+# block of rows, and both pin faces border it.
 lassign [master_size fakeram7_256x34] way_width way_height
 lassign [master_size fakeram_256x128] adjacency_width adjacency_height
 
-set die_height [snap_up [expr {$adjacency_height + $fp_row_band}] $fp_macro_step]
+# The adjacency macros meet the north edge. One core margin is added below
+# them, because a macro edge that stops inside the margin lies outside the core.
+set die_height  [snap_up [expr {$adjacency_height + $fp_core_margin}] $fp_macro_step]
 set core_height [expr {$die_height - 2 * $fp_core_margin}]
 
-set way_pair_width       [expr {2 * $way_width + $fp_pin_channel + $fp_halo}]
-set adjacency_pair_width [expr {2 * $adjacency_width + $fp_pin_channel + $fp_halo}]
-set way_keepout       [expr {4 * ($way_width + $fp_halo) * ($way_height + $fp_halo) \
-                             + 2 * $fp_pin_channel * $way_height}]
-set adjacency_keepout [expr {$adjacency_pair_width * ($adjacency_height + $fp_halo)}]
-set keepout_area      [expr {$way_keepout + $adjacency_keepout}]
+# The ways stand flush with the north and south edges. Their halos must cover
+# the gap between them, since any row left there would be far under 14 um.
+set way_gap [expr {$die_height - 2 * $way_height}]
+if {$way_gap > 2 * $fp_halo} {
+    utl::error FLW 17 [format "Gap of %.2f um between the stacked ways is not covered by their halos." $way_gap]
+}
 
-# The width meets the utilization target, but never closes the logic column
-# between the pairs below fp_logic_column.
-set area_width [expr {($cell_area / $fp_utilization + $keepout_area) / $core_height}]
-set fit_width  [expr {$fp_west_strip + $way_pair_width + $fp_logic_column + $adjacency_pair_width + $fp_east_strip}]
-set die_width  [snap_up [expr {max($area_width, $fit_width)}] $site_width]
+# The logic column takes the whole free area, so its width meets the
+# utilization target directly.
+set logic_width [expr {max($cell_area / $fp_utilization / $core_height, $fp_logic_column)}]
+set way_pair_width       [expr {2 * $way_width + $fp_pin_channel}]
+set adjacency_pair_width [expr {2 * $adjacency_width + $fp_pin_channel}]
+set die_width [snap_up [expr {$fp_west_strip + $way_pair_width + 2 * $fp_halo + $logic_width \
+                              + $adjacency_pair_width + $fp_east_strip}] $site_width]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -57,26 +61,14 @@ place_macro_at $adjacency0 $adjacency_west_x $adjacency_y R0
 place_macro_at $adjacency1 $adjacency_east_x $adjacency_y R0
 
 # ------------------------------------------------------------------------------
-# Channels and taps
+# Taps
 # ------------------------------------------------------------------------------
 
-set way_west_end [expr {$way_west_x + $way_width}]
-cut_rows_in $way_west_end [expr {$way_top_y - $fp_halo}] $way_east_x $die_height
-cut_rows_in $way_west_end 0 $way_east_x [expr {$way_height + $fp_halo}]
-cut_rows_in [expr {$adjacency_west_x + $adjacency_width}] [expr {$adjacency_y - $fp_halo}] \
-    $adjacency_east_x $die_height
-
+# The halos remove the rows in the pin channels and edge strips, so taps and
+# cells go only into the logic column.
 tapcell -distance $fp_tap_pitch \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $fp_halo -halo_width_y $fp_halo
-
-# Cells are thinned at the channel mouths so the wires to the inner pins can
-# leave them.
-set way_pair_east [expr {$way_east_x + $way_width + $fp_halo}]
-create_blockage -soft -region [list $way_west_end [expr {$way_top_y - $fp_halo - 6.0}] $way_pair_east [expr {$way_top_y - $fp_halo}]]
-create_blockage -soft -region [list $way_west_end [expr {$way_height + $fp_halo}] $way_pair_east [expr {$way_height + $fp_halo + 6.0}]]
-create_blockage -soft -region [list [expr {$adjacency_west_x - $fp_halo}] [expr {$adjacency_y - $fp_halo - 6.0}] \
-    [expr {$adjacency_east_x + $adjacency_width}] [expr {$adjacency_y - $fp_halo}]]
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -90,24 +82,27 @@ proc bus {name width} {
     return $bits
 }
 
-proc edge_region {edge from to} {
-    set length [expr {$edge in {left right} ? $::die_height : $::die_width}]
-    return [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
+proc edge_span {edge from to} {
+    return [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
 # Requests from the west strip, results and read data to the spine
-set_io_pin_constraint -region [edge_region left 0.05 0.95] -group -order \
-    -pin_names [concat req_valid [bus req_data 185]]
-set_io_pin_constraint -region [edge_region left 0.00 0.05] -pin_names {rst_n init_done}
-set_io_pin_constraint -region [edge_region right 0.48 0.52] -pin_names clk
-set_io_pin_constraint -region [edge_region right 0.53 0.98] -group -order \
-    -pin_names [concat res_valid [bus res_data 92]]
-set_io_pin_constraint -region [edge_region right 0.02 0.47] -group -order \
-    -pin_names [concat rd_valid [bus rd_data 64]]
+set_io_pin_constraint -region [edge_span left [expr {0.05 * $die_height}] [expr {0.95 * $die_height}]] \
+    -group -order -pin_names [concat req_valid [bus req_data 185]]
+set_io_pin_constraint -region [edge_span left 0.0 [expr {0.05 * $die_height}]] -pin_names {rst_n init_done}
+set_io_pin_constraint -region [edge_span right [expr {0.48 * $die_height}] [expr {0.52 * $die_height}]] \
+    -pin_names clk
+set_io_pin_constraint -region [edge_span right [expr {0.53 * $die_height}] [expr {0.98 * $die_height}]] \
+    -group -order -pin_names [concat res_valid [bus res_data 92]]
+set_io_pin_constraint -region [edge_span right [expr {0.02 * $die_height}] [expr {0.47 * $die_height}]] \
+    -group -order -pin_names [concat rd_valid [bus rd_data 64]]
 
-# Scan from the top region above the partition
+# Scan from the top region above the partition, over the logic column
+set logic_west [expr {$way_east_x + $way_width + $fp_halo}]
+set logic_east [expr {$adjacency_west_x - $fp_halo}]
 set scan_pins {scan_en}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_io_pin_constraint -region [edge_region top 0.30 0.70] -pin_names $scan_pins
+set_io_pin_constraint -region [edge_span top [expr {$logic_west + 2.0}] [expr {$logic_east - 2.0}]] \
+    -pin_names $scan_pins

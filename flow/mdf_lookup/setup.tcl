@@ -20,17 +20,20 @@ set synth_keep_modules {mdf_sram_* mdf_clock_gate*}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set fp_utilization 0.53
-set fp_row_band    16.0
-set fp_halo        2.0
-set fp_core_margin 0.54
-set fp_macro_step  2.16
-set fp_pin_channel 8.0
-set fp_west_strip  10.0
-set fp_east_strip  10.0
+set fp_utilization  0.53
+set fp_halo         2.0
+set fp_core_margin  0.54
+set fp_macro_step   2.16
+set fp_tap_pitch    25.0
 set fp_logic_column 12.0
-set fp_tap_pitch   25.0
-set fp_pin_layers  {M4 M5}
+set fp_pin_layers   {M4 M5}
+
+# Pin channels and edge strips are only as wide as the halos and hold no rows.
+# The fakeram models block M1 to M4 only, so the wires from pins that face a
+# macro's back climb to M5 and M6 and cross over it.
+set fp_pin_channel  4.0
+set fp_west_strip   2.0
+set fp_east_strip   2.0
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -15,7 +15,7 @@ lassign [master_size mdf_lookup] lookup_width lookup_height
 
 set core_height [expr {2 * $slice_height + $fp_spine_height}]
 set die_height  [snap_up [expr {$core_height + 2 * $fp_core_margin}] $fp_macro_step]
-set fit_width   [expr {$fp_west_strip + $lookup_width + 2 * $slice_width + $fp_slice_channel + $fp_east_margin}]
+set fit_width   [expr {$fp_west_strip + $lookup_width + 2 * $slice_width + 2 * $fp_slice_channel + $fp_east_margin}]
 set die_width   [snap_up [expr {max($fp_aspect_ratio * $die_height, $fit_width)}] $site_width]
 
 initialize_floorplan -site $site_name \
@@ -33,13 +33,16 @@ set spine_bottom [expr {$core_bottom + $slice_height}]
 set spine_top    [expr {$spine_bottom + $fp_spine_height}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 
-set lookup [lindex [macros_of mdf_lookup] 0]
-place_macro -macro_name $lookup -orientation R0 \
-    -location [list $fp_west_strip [expr {$spine_middle - $lookup_height / 2.0}]]
-
 # Slices by name: 0 and 1 north, 2 and 3 south, the even ones in the west column
 set east_column_x [expr {$die_width - $fp_east_margin - $slice_width}]
 set west_column_x [expr {$east_column_x - $fp_slice_channel - $slice_width}]
+
+# The lookup stands one plain channel west of the slice columns, and the west
+# strip takes what the outline leaves.
+set lookup [lindex [macros_of mdf_lookup] 0]
+set lookup_x [expr {$west_column_x - $fp_slice_channel - $lookup_width}]
+place_macro -macro_name $lookup -orientation R0 \
+    -location [list $lookup_x [expr {$spine_middle - $lookup_height / 2.0}]]
 lassign [macros_of mdf_slice] slice0 slice1 slice2 slice3
 place_macro -macro_name $slice0 -orientation R0 -location [list $west_column_x $spine_top]
 place_macro -macro_name $slice1 -orientation R0 -location [list $east_column_x $spine_top]
@@ -97,5 +100,5 @@ set channel_middle [expr {$west_column_x + $slice_width + $fp_slice_channel / 2.
 set_io_pin_constraint -region [edge_span bottom [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]] -pin_names clk
 
 # North edge: reset and test over the west strip and the lookup
-set_io_pin_constraint -region [edge_span top 2.0 [expr {$fp_west_strip + $lookup_width}]] \
+set_io_pin_constraint -region [edge_span top 2.0 [expr {$lookup_x + $lookup_width}]] \
     -pin_names [concat rst_n scan_en [bus scan_in 0 47] [bus scan_out 0 47]]

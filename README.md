@@ -30,7 +30,7 @@ yet, so no figure below is signed off.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 17, lookup 27 / 19, slice 30 / 20 | bench-02 |
 | Line and branch coverage | 90% | 100% at every level | bench-02 |
 | Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | place-01 |
-| Partition utilization at the floorplan | 53% | 52.6% (slice), 29.6% (lookup, listed as a miss) | place-01 |
+| Partition utilization at the floorplan | 53% | 52.6% (slice), 52.9% (lookup) | place-01, lookup-fp-02 |
 | SLVT share | at most 28% of cells | 0.5% (slice), 0.1% (lookup) after the clock tree | slice-cts-07, lookup-cts-07 |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not yet run | |
 | Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | not yet run | |
