@@ -83,8 +83,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the
-flow through global placement of the slice (and of the lookup, with the top's
-floorplan, for the early checks), `signoff run --early` at every level and the
-floorplan and scan check. `make place-top` builds every level through
-placement, and the stages write one database each under `build/LEVEL/`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every level,
+the flow through global placement of the slice, `signoff run --early` on the
+placed slice and on the scan-swapped synthesized netlists of the lookup and
+the top, and the floorplan and scan check with its negative case.
+
+`make flow-all` builds the partitions to GDS, writes their views from the
+routed databases and then builds the top, one database a stage under
+`build/LEVEL/`. `make place-slice`, `make route-lookup` and the like stop at a
+stage, and a stage is rebuilt when the content of its inputs changes.
