@@ -89,7 +89,9 @@ proc attach_sram_clocks {detached delay_cell} {
 
         set stage 0
         while {$target - [late_arrival $pin] > 0.5 * [delay_cell_step $delay_cell]} {
-            set name [string map {/ _ . _ \[ _ \] _} $inst_name]_clock_delay_$stage
+            # The escapes of the instance name go too, because the SPEF reader
+            # rejects an escaped underscore.
+            set name [string map {\\ "" / _ . _ \[ _ \] _} $inst_name]_clock_delay_$stage
             insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
                 -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
             incr stage
