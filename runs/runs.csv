@@ -20,3 +20,4 @@ bench-02,all levels,RTL bench coverage and mutants passed,,,,,,,,,f46fff8
 ci-01,mdf_slice,make test passed in a clean checkout (7 min 53 s),,,,,,,,,e3e2617
 lookup-fp-02,mdf_lookup,global route in a scratch checkout (detailed route stopped in its first pass),1.0,0.0,8.0,0,,1152.1,,52.9,e3e2617
 lookup-route-08,mdf_lookup,5_route clean; 6_final stopped reading its SPEF (STA-1670),1.0,0.0,8.0,0,0,1371.7,9352,63.1,f557d28
+lookup-route-09,mdf_lookup,6_final and GDS; sign-off timing and layout runs,127.3,0.0,-6.0,0,0,1371.7,9352,63.1,61708c1

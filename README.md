@@ -32,9 +32,9 @@ yet, so no figure below is signed off.
 | Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | place-01 |
 | Partition utilization at the floorplan | 53% | 52.6% (slice), 52.9% (lookup) | place-01, lookup-fp-02 |
 | SLVT share | at most 28% of cells | 0.5% (slice), 0.1% (lookup) after the clock tree | slice-cts-07, lookup-cts-07 |
-| Setup and hold, both modes, SS and FF, extracted | no violation | not yet run | |
-| Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | not yet run | |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
+| Setup and hold, both modes, SS and FF, extracted | no violation | lookup: setup +127.3 ps (func, SS), hold -6.0 ps on one scan input (listed); slice and top not routed | lookup-route-09 |
+| Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | lookup: 221.5 ps mean from its clock port, 29.2 ps skew; top not built | lookup-route-09 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | lookup 0.84% (estimate, fakeram power as stated in the limits) | lookup-route-09 |
 | DRC and LVS | no error beyond a stock block's | not yet run | |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
@@ -45,10 +45,11 @@ are estimates.
 The design is not signed off. The RTL, the reference model and testbench, the
 constraints of every level and mode, and the flow through placement are in
 place, and every level is synthesized at full size and placed on its designed
-floorplan within the period. The clock trees of both partitions are built and
-their detailed routing is in progress; the top's clock tree and routing, the
-full sign-off runs, flat timing across both levels and the RTL freeze are
-open. Every known miss is listed in `signoff/pending`, and the testbench's
+floorplan within the period. The lookup is routed with no violation and has a
+GDS, and its sign-off timing and layout groups pass but for one hold miss and
+the port buffers of its scan ports (both listed). The slice's detailed route
+has not converged yet, and the top's clock tree and routing, the whole
+sign-off runs, flat timing across both levels and the RTL freeze are open. Every known miss is listed in `signoff/pending`, and the testbench's
 known weaknesses are listed in `doc/verification.rst`.
 
 The project's own checks are in `scripts/`: the floorplan and scan check
