@@ -62,9 +62,11 @@ set_output_delay {*}$outside -min   0 $return_outputs
 
 # Scan
 # scan_en gets no case value in the flow, so its paths to the clock gates and
-# the scan flops are timed and repaired with the rest.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -max 500 $scan_inputs
-set_input_delay  {*}$outside -min   0 $scan_inputs
+# the scan flops are timed and repaired with the rest. Its budget is 300 ps,
+# since its buffer tree over every SE pin takes most of the cycle at SS.
+set_input_delay  {*}$outside -max 300 [get_ports scan_en]
+set_input_delay  {*}$outside -min   0 [get_ports scan_en]
+set_input_delay  {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay  {*}$outside -min   0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min   0 [get_ports scan_out*]

@@ -51,7 +51,8 @@ FORCE:
 .PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_cts.sha \
 	$(FB)/%/5_route.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
 	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb $(FB)/%/4_cts.odb \
-	$(FB)/%/5_route.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds
+	$(FB)/%/5_route.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds \
+	$(FB)/%/6_final.v $(FB)/%/6_final.def $(FB)/%/6_final.spef
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -52,6 +52,9 @@ proc sram_liberty {master} { return $::lib_dir/$master.lib }
 set no_scan_twin {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*} $no_scan_twin]
 
+# Delay cells, freed for hold repair only
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
 set tie_hi_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_lo_cell {TIELOx1_ASAP7_75t_L L}
 set min_buffer  {BUFx2_ASAP7_75t_L A Y}

@@ -34,6 +34,9 @@ if {$longest > 1.1 * $shortest} {
 # ------------------------------------------------------------------------------
 
 fanout_tree scan_en {*}$place_scan_enable_tree
+
+# Every port but the clock gets a buffer of its own, the scan ports included.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -44,7 +44,9 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+set_dont_use $hold_delay_cells
 
 global_route -start_incremental
 detailed_placement
@@ -71,7 +73,7 @@ check_placement -verbose
 
 # The router takes its layers from set_routing_layers above.
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 1 -verbose 1
 
 write_db $build/5_route.odb
 

@@ -273,3 +273,172 @@ proc fanout_tree {net_name leaf_cell branch_cell leaf_size branch_size} {
     }
     utl::info FLW 16 "Buffer tree on $net_name: $level levels."
 }
+
+# ------------------------------------------------------------------------------
+# Chains again once the clock tree stands
+# ------------------------------------------------------------------------------
+
+# Flops of one chain from its scan input, through buffers, and the net that
+# feeds the first SI
+proc scan_chain_members {in_port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $in_port] getNet]
+    set head ""
+    set members {}
+    while {1} {
+        set next ""
+        set pending [list $net]
+        while {[llength $pending] > 0 && $next eq ""} {
+            set current [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                    set si_net $current
+                    break
+                }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {$next eq ""} break
+        if {$head eq ""} {
+            set head $si_net
+        }
+        lappend members $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return [list $head $members]
+}
+
+# The pin or port that the chain's last flop feeds towards scan_out, walking
+# back through the port buffer
+proc scan_chain_tail {out_port last} {
+    set block [ord::get_db_block]
+    set tail_net [[$last findITerm QN] getNet]
+    set bterm [$block findBTerm $out_port]
+    set net [$bterm getNet]
+    if {$net eq $tail_net} {
+        return $bterm
+    }
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            utl::error FLW 17 "No buffer path from the last flop to $out_port."
+        }
+        set input [[$driver getInst] findITerm A]
+        if {[$input getNet] eq $tail_net} {
+            return $input
+        }
+        set net [$input getNet]
+    }
+}
+
+# Each chain keeps its flops, now grouped by the clock net at their CLK pins
+# and threaded through the groups in a serpentine. Inside a group the later
+# clock goes first, so a hop never captures later than it launched and needs
+# no hold buffer; only the hops between groups can.
+proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set group_hops 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lassign [scan_chain_members "$scan_in\[$chain\]"] head members
+        if {[llength $members] == 0} {
+            utl::error FLW 18 "Chain $chain has no flops."
+        }
+        set tail [scan_chain_tail "$scan_out\[$chain\]" [lindex $members end]]
+
+        # Synchronizer first stages stay ahead of the flop that they feed
+        set pairs {}
+        set plain {}
+        foreach inst $members {
+            set first 0
+            foreach pattern $sync_first_stages {
+                if {[string match $pattern [$inst getName]]} { set first 1 }
+            }
+            if {$first} {
+                set next [flops_fed_by [[$inst findITerm QN] getNet] 4]
+                dict set pairs [lindex $next 0] $inst
+            } else {
+                lappend plain $inst
+            }
+        }
+
+        # Groups by edge and clock net
+        set groups {}
+        foreach inst $plain {
+            set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
+            set clock_net [[[$inst findITerm CLK] getNet] getName]
+            set pin [get_pins [$inst getName]/CLK]
+            lassign [$inst getLocation] x y
+            dict lappend groups [list $edge $clock_net] [list [late_arrival $pin] $x $y $inst]
+        }
+        set ordered {}
+        foreach edge {0 1} {
+            set centres {}
+            dict for {key items} $groups {
+                if {[lindex $key 0] != $edge} continue
+                set x_sum 0.0
+                set y_sum 0.0
+                foreach item $items {
+                    set x_sum [expr {$x_sum + [lindex $item 1]}]
+                    set y_sum [expr {$y_sum + [lindex $item 2]}]
+                }
+                set count [llength $items]
+                set row [expr {int($y_sum / $count / (10.0 * $dbu))}]
+                lappend centres [list $row [expr {$x_sum / $count}] $key]
+            }
+            set rows {}
+            foreach centre $centres {
+                dict lappend rows [lindex $centre 0] $centre
+            }
+            set forward 1
+            foreach row [lsort -integer [dict keys $rows]] {
+                set members_of_row [lsort -real -index 1 [dict get $rows $row]]
+                if {!$forward} {
+                    set members_of_row [lreverse $members_of_row]
+                }
+                foreach centre $members_of_row {
+                    foreach item [lsort -real -decreasing -index 0 [dict get $groups [lindex $centre 2]]] {
+                        set inst [lindex $item 3]
+                        if {[dict exists $pairs $inst]} {
+                            lappend ordered [dict get $pairs $inst]
+                        }
+                        lappend ordered $inst
+                    }
+                    incr group_hops
+                }
+                set forward [expr {!$forward}]
+            }
+        }
+        if {[llength $ordered] != [llength $members]} {
+            utl::error FLW 19 "Chain $chain lost flops in its new order."
+        }
+
+        # Thread the chain again and free the buffers that fed only SI pins
+        set old_nets {}
+        set source_net $head
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+            $si connect $source_net
+            set source_net [[$inst findITerm QN] getNet]
+        }
+        lappend old_nets [$tail getNet]
+        $tail disconnect
+        $tail connect $source_net
+        foreach net [lsort -unique $old_nets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+            remove_unloaded $net
+        }
+    }
+    utl::info FLW 42 "Scan chains threaded again through $group_hops clock groups."
+}

@@ -12,10 +12,10 @@ set cts_cluster_size     12
 set cts_cluster_diameter 25
 set cts_delay_buffer     BUFx4_ASAP7_75t_L
 
-# Hold is repaired 8 ps past zero, because flat timing reads hold inside a
+# Hold is repaired 5 ps past zero, because flat timing reads hold inside a
 # partition a few ps worse than the partition alone.
 set cts_setup_margin     0
-set cts_hold_margin      8
+set cts_hold_margin      5
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the net

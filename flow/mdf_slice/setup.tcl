@@ -41,8 +41,17 @@ set pdn_m6_offset 0.513
 # Placement and scan
 # ------------------------------------------------------------------------------
 
-set place_density          0.62
+# The queue's storage and read muxes packed to 90% in 4 um bins at 0.62 once
+# the tree and hold buffers were in, and detailed routing took 28 minutes a
+# pass there, so the slice spreads close to its own utilization.
+set place_density          0.55
 set scan_sync_first_stages {}
 
 # Leaf and branch buffers of the scan_en tree, and their fanouts
 set place_scan_enable_tree {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 32 6}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts_wire_layer M5
