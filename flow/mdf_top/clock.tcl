@@ -6,14 +6,15 @@
 # Settings
 # ------------------------------------------------------------------------------
 
-set cts_trunk_buffer     BUFx12f_ASAP7_75t_L
+set cts_trunk_buffer     BUFx16f_ASAP7_75t_L
 set cts_port_buffer      BUFx8_ASAP7_75t_L
-set cts_branch_step      55.0
+set cts_branch_step      80.0
 set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size     20
 set cts_cluster_diameter 50
 set cts_delay_buffer     BUFx4_ASAP7_75t_L
+set cts_local_tree       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 6 8}
 set cts_setup_margin     0
 set cts_hold_margin      15
 
@@ -115,17 +116,22 @@ set spine_root [clock_buffer clock_spine $cts_root_buffer $tap $spine_sinks $cha
 # ------------------------------------------------------------------------------
 
 # The branch runs west in the spine to the channel east of the lookup, south
-# in that channel, and west through the region south of the lookup to the
-# strip, with a buffer every cts_branch_step.
+# in that channel, west through the region south of the lookup, and north in
+# the strip to its middle, with a buffer every cts_branch_step.
 set lookup_channel_x [expr {($lookup_x2 + $west_x1) / 2.0}]
 set south_region_y   [expr {($core_y1 + $lookup_y1) / 2.0}]
 set strip_x          [expr {$lookup_x1 / 2.0}]
 set route [list $channel_x $spine_y $lookup_channel_x $spine_y \
-                $lookup_channel_x $south_region_y $strip_x $south_region_y]
+                $lookup_channel_x $south_region_y $strip_x $south_region_y \
+                $strip_x $spine_y]
 
 set points {}
 set carried 0.0
-foreach {x1 y1 x2 y2} [list {*}[lrange $route 0 3] {*}[lrange $route 2 5] {*}[lrange $route 4 7]] {
+set legs {}
+for {set index 0} {$index + 3 < [llength $route]} {incr index 2} {
+    lappend legs {*}[lrange $route $index [expr {$index + 3}]]
+}
+foreach {x1 y1 x2 y2} $legs {
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
     set walked [expr {$cts_branch_step - $carried}]
     while {$walked <= $length} {
@@ -135,7 +141,7 @@ foreach {x1 y1 x2 y2} [list {*}[lrange $route 0 3] {*}[lrange $route 2 5] {*}[lr
     }
     set carried [expr {$length - ($walked - $cts_branch_step)}]
 }
-lappend points [list $strip_x $south_region_y]
+lappend points [list $strip_x $spine_y]
 
 set branch $tap
 set index 0
@@ -146,6 +152,15 @@ foreach point $points {
 }
 set west_root $branch
 utl::info FLW 71 "West branch: $index buffers."
+
+# ------------------------------------------------------------------------------
+# Local trees under the spine and west roots
+# ------------------------------------------------------------------------------
+
+# The tree builder skips a net that a buffer already drives (CTS-0105), so the
+# sinks on the two roots, the clock gates among them, get buffers by location.
+fanout_tree $spine_root {*}$cts_local_tree
+fanout_tree $west_root {*}$cts_local_tree
 
 # ------------------------------------------------------------------------------
 # Register trees below the spine and west roots
@@ -163,7 +178,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# The names go in as one plain string, since the tree builder reads a Tcl
+# list's braces round an escaped name as part of the name (CTS-0056).
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
@@ -188,8 +205,20 @@ proc top_flops_in {region} {
 # leaves below them are then evened out to the same target.
 remove_tree_delay_buffers
 estimate_parasitics -placement
-set target [partition_mean_arrival $partition_pins]
-utl::info FLW 72 [format "Partition mean register arrival %.1f ps." $target]
+set partition_target [partition_mean_arrival $partition_pins]
+set west_mean [mean_late_arrival [top_flops_in west]]
+utl::info FLW 72 [format "Partition mean register arrival %.1f ps, west strip %.1f ps." \
+    $partition_target $west_mean]
+
+# The west branch is the longest, so when its registers come later than the
+# partitions' the partition ports are delayed to meet them.
+set target [expr {max($partition_target, $west_mean)}]
+foreach pin $partition_pins {
+    set instance [[[sta::sta_to_db_pin $pin] getInst] getName]
+    set master [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]
+    delay_branch [get_pins $clock_buffers(clock_port_$instance)/A] [list $pin] \
+        [expr {$target - [view_clock_latency $master]}] $cts_delay_buffer
+}
 delay_branch [get_pins $clock_buffers(clock_spine)/A] [top_flops_in spine] $target $cts_delay_buffer
 delay_branch [get_pins $clock_buffers(clock_west_0)/A] [top_flops_in west] $target $cts_delay_buffer
 balance_clock_branches $target $cts_delay_buffer

@@ -37,17 +37,21 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 set east_column_x [expr {$die_width - $fp_east_margin - $slice_width}]
 set west_column_x [expr {$east_column_x - $fp_slice_channel - $slice_width}]
 
-# The lookup stands one plain channel west of the slice columns, and the west
-# strip takes what the outline leaves.
-set lookup [lindex [macros_of mdf_lookup] 0]
-set lookup_x [expr {$west_column_x - $fp_slice_channel - $lookup_width}]
-place_macro -macro_name $lookup -orientation R0 \
-    -location [list $lookup_x [expr {$spine_middle - $lookup_height / 2.0}]]
 lassign [macros_of mdf_slice] slice0 slice1 slice2 slice3
 place_macro -macro_name $slice0 -orientation R0 -location [list $west_column_x $spine_top]
 place_macro -macro_name $slice1 -orientation R0 -location [list $east_column_x $spine_top]
 place_macro -macro_name $slice2 -orientation MX -location [list $west_column_x $core_bottom]
 place_macro -macro_name $slice3 -orientation MX -location [list $east_column_x $core_bottom]
+
+# The lookup stands one plain channel west of the slice columns, and the west
+# strip takes what the outline leaves. Its edge is rounded up to a site, from
+# where the west column really landed, so the channel stays within 12 um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set placed_west_x [expr {double([[[[ord::get_db_block] findInst $slice0] getBBox] xMin]) / $dbu}]
+set lookup [lindex [macros_of mdf_lookup] 0]
+set lookup_x [snap_up [expr {$placed_west_x - $fp_slice_channel - $lookup_width}] $site_width]
+place_macro -macro_name $lookup -orientation R0 \
+    -location [list $lookup_x [expr {$spine_middle - $lookup_height / 2.0}]]
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -8,7 +8,9 @@
 
 # Signals stop at M7, and M8 and M9 carry only the grid.
 set route_signal_layers     M2-M7
-set route_clock_layers      M4-M7
+# Clock nets keep to M6 and M7, which the tree's estimates assume, because
+# the west branch is too long for the resistance of the lower layers.
+set route_clock_layers      M6-M7
 set route_layer_adjustment  0.25
 set route_extra_adjustments {}
 

@@ -57,3 +57,9 @@ set scan_sync_first_stages {*u_sync/stage1_q*}
 
 # Leaf and branch buffers of the scan_en tree, and their fanouts
 set place_scan_enable_tree {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 32 6}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts_wire_layer M7
