@@ -9,7 +9,8 @@ THREADS ?= 8
 BUILD   := $(CURDIR)/build
 
 .PHONY: test bench flow-ci function-slice function-lookup function-top \
-	scan-netlist-lookup scan-netlist-top early-slice early-lookup early-top
+	scan-netlist-lookup scan-netlist-top early-slice early-lookup early-top \
+	signoff signoff-slice signoff-lookup signoff-top handoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -52,6 +53,35 @@ early-slice:
 early-lookup early-top: early-%:
 	signoff run signoff/mdf_$*.toml --early build/mdf_$*/1_synth_scan.v -j 2 \
 	  --out build/signoff/mdf_$*.early
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Every level to GDS with the partitions' views, a whole signoff run of each
+# level, then the project's own checks. The summary counts each step.
+signoff:
+	@scripts/signoff_all.sh
+
+signoff-slice signoff-lookup signoff-top: signoff-%: gds-%
+	signoff run signoff/mdf_$*.toml -j $(THREADS) --out build/signoff/mdf_$*
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the sign-off
+# SDC of every level, in build/handoff/LEVEL
+handoff: flow-all views-slice views-lookup views-top
+	@for level in $(LEVELS); do \
+	  out=$(BUILD)/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/6_final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $$out/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $$out/$$level.spef; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
+	  echo "handoff $$level: $$(ls $$out | tr '\n' ' ')"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Flow and the project's own checks

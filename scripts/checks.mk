@@ -11,7 +11,9 @@ check_sta      = sta -no_init -threads $(CHECK_THREADS) -exit
 check_stage    = $(if $(PLACED),3_place,6_final)
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-lookup check-floorplan-top \
-	check-floorplan-negative check-vt check-channels check-clock-tree check-flat-timing checks
+	check-floorplan-negative check-vt check-channels check-clock-tree check-flat-timing checks \
+	check-vt-negative check-channels-negative check-clock-tree-negative check-flat-timing-negative \
+	checks-negative
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan, in CI
@@ -51,6 +53,44 @@ check-vt:
 check-channels:
 	CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGE=$(check_stage) $(check_openroad) scripts/channels.tcl
 
+# A negative case runs its check on the real databases and on a copy with one
+# planted fault, and passes when the new failures are exactly that fault.
+negative_seen = tests/cases/fault_seen.sh
+
+# Slice at 45% SLVT, which also lifts the whole design over the limit
+vt_negative = $(CHECK_BUILD)/checks/vt
+
+check-vt-negative:
+	@mkdir -p $(vt_negative)/mdf_top $(vt_negative)/mdf_lookup $(vt_negative)/mdf_slice
+	cp $(CHECK_BUILD)/mdf_top/$(check_stage).odb $(vt_negative)/mdf_top/
+	cp $(CHECK_BUILD)/mdf_lookup/$(check_stage).odb $(vt_negative)/mdf_lookup/
+	CHECK_DB=$(CHECK_BUILD)/mdf_slice/$(check_stage).odb CHECK_BROKEN_DB=$(vt_negative)/mdf_slice/$(check_stage).odb \
+	  $(check_openroad) tests/cases/vt_break.tcl > $(vt_negative)/vt_break.log 2>&1 \
+	  || { cat $(vt_negative)/vt_break.log; echo "FAIL vt_negative: no broken copy"; exit 1; }
+	@CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGE=$(check_stage) \
+	  $(check_openroad) scripts/vt_share.tcl > $(vt_negative)/vt_unbroken.log 2>&1; \
+	CHECK_BUILD=$(vt_negative) CHECK_STAGE=$(check_stage) \
+	  $(check_openroad) scripts/vt_share.tcl > $(vt_negative)/vt_negative.log 2>&1; \
+	$(negative_seen) vt_negative $$? $(vt_negative)/vt_unbroken.log $(vt_negative)/vt_negative.log \
+	  "mdf_slice at % SLVT" "design at % SLVT"
+
+# u_slice1 moved 6 um east, which widens its channel from u_slice0 to 18 um
+channels_negative = $(CHECK_BUILD)/checks/channels
+
+check-channels-negative:
+	@mkdir -p $(channels_negative)/mdf_top $(channels_negative)/mdf_lookup $(channels_negative)/mdf_slice
+	cp $(CHECK_BUILD)/mdf_lookup/$(check_stage).odb $(channels_negative)/mdf_lookup/
+	cp $(CHECK_BUILD)/mdf_slice/$(check_stage).odb $(channels_negative)/mdf_slice/
+	CHECK_DB=$(CHECK_BUILD)/mdf_top/$(check_stage).odb CHECK_BROKEN_DB=$(channels_negative)/mdf_top/$(check_stage).odb \
+	  $(check_openroad) tests/cases/channels_break.tcl > $(channels_negative)/channels_break.log 2>&1 \
+	  || { cat $(channels_negative)/channels_break.log; echo "FAIL channels_negative: no broken copy"; exit 1; }
+	@CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGE=$(check_stage) \
+	  $(check_openroad) scripts/channels.tcl > $(channels_negative)/channels_unbroken.log 2>&1; \
+	CHECK_BUILD=$(channels_negative) CHECK_STAGE=$(check_stage) \
+	  $(check_openroad) scripts/channels.tcl > $(channels_negative)/channels_negative.log 2>&1; \
+	$(negative_seen) channels_negative $$? $(channels_negative)/channels_unbroken.log \
+	  $(channels_negative)/channels_negative.log "u_slice0 to u_slice1 um"
+
 # ------------------------------------------------------------------------------
 # Clock tree and flat timing over both levels
 # ------------------------------------------------------------------------------
@@ -80,6 +120,75 @@ check-flat-timing: $(check_flat_views)
 	  CHECK_VIEWS=$(check_views) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PLACED=$(PLACED) \
 	    CHECK_TABLE=$(CHECK_BUILD)/flat/flat_timing.txt $(check_sta) scripts/flat_timing.tcl || status=1; \
 	done; done; cat $(CHECK_BUILD)/flat/flat_timing.txt; exit $${status:-0}
+
+# ------------------------------------------------------------------------------
+# Negative cases of the clock tree and flat timing
+# ------------------------------------------------------------------------------
+
+# The partitions' views as the checks read them, and the top's netlist from
+# a database. The top's parasitics are estimated from placement in both the
+# real and the broken copy, because the cells added to the broken one have no
+# wires.
+define negative_views
+	@mkdir -p $(1)
+	@for level in mdf_lookup mdf_slice; do \
+	  views=$$(printf '$(check_views)' $$level); \
+	  cp $$views.v $(1)/$$level.v && cp $$views.spef $(1)/$$level.spef || exit 1; \
+	done
+	CHECK_BUILD=$(CHECK_BUILD) CHECK_LEVEL=mdf_top CHECK_DB=$(2) CHECK_OUT=$(1) \
+	  $(check_openroad) scripts/flat_views.tcl > $(1)/mdf_top.log 2>&1 \
+	  || { tail -n 20 $(1)/mdf_top.log; echo "FAIL flat_views: $(2)"; exit 1; }
+endef
+
+negative_partition_views = $(filter-out %/mdf_top.v,$(check_flat_views))
+
+# Three delay cells, about 340 ps at the slow corner, on the clock of u_slice1
+# outside the partition. Skew must fail, and no partition's own insertion may.
+clock_negative = $(CHECK_BUILD)/checks/clock_tree
+
+check-clock-tree-negative: $(negative_partition_views)
+	@mkdir -p $(clock_negative)
+	CHECK_DB=$(CHECK_BUILD)/mdf_top/$(check_stage).odb CHECK_BROKEN_DB=$(clock_negative)/mdf_top.odb \
+	  CHECK_PIN=u_slice1/clk CHECK_DELAY_CELL=HB4xp67_ASAP7_75t_R CHECK_DELAY_COUNT=3 \
+	  $(check_openroad) tests/cases/pin_delay_break.tcl > $(clock_negative)/clock_break.log 2>&1 \
+	  || { cat $(clock_negative)/clock_break.log; echo "FAIL clock_tree_negative: no broken copy"; exit 1; }
+	$(call negative_views,$(clock_negative)/unbroken,$(CHECK_BUILD)/mdf_top/$(check_stage).odb)
+	$(call negative_views,$(clock_negative)/broken,$(clock_negative)/mdf_top.odb)
+	@CHECK_VIEWS=$(clock_negative)/unbroken/%s CHECK_CORNER=SS CHECK_PLACED=$(PLACED) \
+	  $(check_sta) scripts/clock_tree.tcl > $(clock_negative)/clock_unbroken.log 2>&1; \
+	CHECK_VIEWS=$(clock_negative)/broken/%s CHECK_CORNER=SS CHECK_PLACED=$(PLACED) \
+	  $(check_sta) scripts/clock_tree.tcl > $(clock_negative)/clock_negative.log 2>&1; \
+	$(negative_seen) clock_tree_negative $$? $(clock_negative)/clock_unbroken.log \
+	  $(clock_negative)/clock_negative.log "skew ps" "?insertion ps"
+
+# Ten delay cells, more than a cycle at the slow corner, on slot_valid of
+# u_slice1. Setup into that slice must fail in functional mode.
+flat_negative = $(CHECK_BUILD)/checks/flat_timing
+
+check-flat-timing-negative: $(negative_partition_views)
+	@mkdir -p $(flat_negative)
+	CHECK_DB=$(CHECK_BUILD)/mdf_top/$(check_stage).odb CHECK_BROKEN_DB=$(flat_negative)/mdf_top.odb \
+	  CHECK_PIN=u_slice1/slot_valid CHECK_DELAY_CELL=HB4xp67_ASAP7_75t_R CHECK_DELAY_COUNT=10 \
+	  $(check_openroad) tests/cases/pin_delay_break.tcl > $(flat_negative)/flat_break.log 2>&1 \
+	  || { cat $(flat_negative)/flat_break.log; echo "FAIL flat_timing_negative: no broken copy"; exit 1; }
+	$(call negative_views,$(flat_negative)/unbroken,$(CHECK_BUILD)/mdf_top/$(check_stage).odb)
+	$(call negative_views,$(flat_negative)/broken,$(flat_negative)/mdf_top.odb)
+	@rm -f $(flat_negative)/unbroken.txt $(flat_negative)/broken.txt
+	@CHECK_VIEWS=$(flat_negative)/unbroken/%s CHECK_MODE=func CHECK_CORNER=SS CHECK_PLACED=$(PLACED) \
+	  CHECK_TABLE=$(flat_negative)/unbroken.txt \
+	  $(check_sta) scripts/flat_timing.tcl > $(flat_negative)/flat_unbroken.log 2>&1; \
+	CHECK_VIEWS=$(flat_negative)/broken/%s CHECK_MODE=func CHECK_CORNER=SS CHECK_PLACED=$(PLACED) \
+	  CHECK_TABLE=$(flat_negative)/broken.txt \
+	  $(check_sta) scripts/flat_timing.tcl > $(flat_negative)/flat_negative.log 2>&1; \
+	$(negative_seen) flat_timing_negative $$? $(flat_negative)/flat_unbroken.log \
+	  $(flat_negative)/flat_negative.log "setup u_slice1 ps"
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+checks-negative: check-floorplan-negative check-vt-negative check-channels-negative \
+	check-clock-tree-negative check-flat-timing-negative scan-sim-negative
 
 checks: check-floorplan-slice check-floorplan-lookup check-floorplan-top check-floorplan-negative \
 	check-vt check-channels check-clock-tree check-flat-timing

@@ -8,7 +8,7 @@ set -u -o pipefail
 level=${1:-}
 stage=${2:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
-sim_dir=$root/build/sim
+sim_dir=${SCAN_SIM_DIR:-$root/build/sim}
 name=scan-sim-${level:-none}
 
 fail() {

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/mdf_top.limits.toml"
+include  = ["signoff/mdf_top.limits.toml", "signoff/mdf_top.power.toml"]
 design   = "design.json"
 patience = 4
 

@@ -58,7 +58,12 @@ The project's own checks are in `scripts/`: the floorplan and scan check
 (`make xsim`, seen to fail on a forced unknown by `make xsim-inject`), the scan
 shift simulation through every chain (`make scan-sim LEVEL=...`), and the
 SLVT share, channel, clock-tree and flat-timing scripts, which have not yet
-been run on routed databases.
+been run on routed databases. The floorplan, SLVT share, channel,
+clock-tree, flat-timing and scan shift checks each have a negative case in
+`tests/cases/` that plants one fault in a copy of a real database and passes
+only when the check fails on exactly that fault. `make checks-negative` runs
+all six. The clock-tree case cannot be seen until the top has a clock tree,
+because the placed top already fails every clock-tree limit.
 
 ## Layout of the repository
 
