@@ -9,7 +9,9 @@
 set route_signal_layers     M2-M6
 set route_clock_layers      M4-M6
 set route_layer_adjustment  0.25
-set route_extra_adjustments {}
+# The router kept M2 and M3 at 43% and 50% with M5 and M6 below 18%, so the
+# lower layers are derated harder to move wiring up.
+set route_extra_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 
 # ------------------------------------------------------------------------------
 # Repair
