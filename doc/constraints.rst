@@ -206,10 +206,15 @@ exception.
 7 Flow set and timing views
 ===========================
 
-The flow set of each level equals its ``func`` set except in two points.
+The flow set of each level equals its ``func`` set except in three points.
 ``scan_en`` has no case value (section 3), and ``set_driving_cell`` is skipped
-when the Tcl variable ``::timing_model_view`` is 1. The flow stops on any
-warning while it reads the SDC, so no constraint may match nothing.
+when the Tcl variable ``::timing_model_view`` is 1. In the partitions,
+``scan_en`` has a 300 ps input budget instead of 500 ps, because its buffer
+tree to every SE pin takes most of the cycle at SS, and with 500 ps the clock
+gates' SE pins missed setup by 24.5 ps after the tree (run slice-cts-07). No
+sign-off mode times that path, so the flow budget only has to be met by the
+flow. The flow stops on any warning while it reads the SDC, so no constraint
+may match nothing.
 
 ``write_timing_model`` counts the driving cell of the clock port into every
 arc of the view, which would make hold at the top read better than flat

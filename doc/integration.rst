@@ -146,17 +146,17 @@ high.
 8 Hand-off views
 ================
 
-The Makefile builds the views below for the top level and for each of the two
-partitions from the routed databases.
+``make handoff`` builds the views below for the top level and for each of the
+two partitions from the routed databases, into ``build/handoff/LEVEL``.
 
 =======  ======================================================================================
 View     Content
 =======  ======================================================================================
 GDS      Full layout of the level with its SRAM macros, and at the top level the partitions
-LEF      Abstract with the outline, pins by edge and the M9 supply straps
-Liberty  Timing model from the ``func`` constraints, one file each for SS and FF
+LEF      Abstract with the outline, the pins by edge and the supply pins (M6 in a partition, M9 at the top)
+Liberty  Timing model from the flow constraints without a driving cell, one file each for SS, FF and TT
 Netlist  Final Verilog netlist after scan insertion, the top level instantiating the partitions
-SPEF     Extracted parasitics for each level and corner
+SPEF     Extracted parasitics of the level, one rule set for every corner
 SDC      Constraints of the block pins, one file for each mode (``func``, ``shift``)
 =======  ======================================================================================
 

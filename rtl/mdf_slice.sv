@@ -213,10 +213,21 @@ module mdf_slice
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // The raw reset also disables the check, because the local reset register
   // holds no meaning before the first edge of rst_n reaches it.
-  slice_id_constant : assert property (@(posedge clk) disable iff (reset | ~rst_n) slice_id == slice_id_q);
+  slice_id_constant : assert property (@(posedge clk) disable iff (reset | ~rst_n | ~checks_armed) slice_id == slice_id_q);
 
-  no_slot_during_clear : assert property (@(posedge clk) disable iff (reset) ~slot_valid_q | init_done);
+  no_slot_during_clear : assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~slot_valid_q | init_done);
+`endif
 
 endmodule

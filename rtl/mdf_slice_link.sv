@@ -59,6 +59,17 @@ module mdf_slice_link (
 
   assign credit_available = credits != '0;
 
-  credit_no_overflow : assert property (@(posedge clk) disable iff (reset) ~counted | send | (credits != '1));
+`ifndef SYNTHESIS
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  credit_no_overflow : assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~counted | send | (credits != '1));
+`endif
 
 endmodule

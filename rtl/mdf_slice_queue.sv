@@ -163,8 +163,19 @@ module mdf_slice_queue
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  store_no_overflow : assert property (@(posedge clk) disable iff (reset) ~push | pop | (count != COUNT_WIDTH'(STORE)));
+`ifndef SYNTHESIS
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset.
+  logic checks_armed = 1'b0;
 
-  idle_head_empty_store : assert property (@(posedge clk) disable iff (reset) head_valid | empty);
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  store_no_overflow : assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~push | pop | (count != COUNT_WIDTH'(STORE)));
+
+  idle_head_empty_store : assert property (@(posedge clk) disable iff (reset | ~checks_armed) head_valid | empty);
+`endif
 
 endmodule

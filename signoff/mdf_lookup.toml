@@ -98,3 +98,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[103]", "req_data[104]", "req_data[105]", "req_data[126]", "req_data[127]", "req_data[128]",
+          "req_data[133]", "req_data[134]", "req_data[149]", "req_data[179]", "req_data[180]", "req_data[181]"]
+reason = "flow_key bits 16-18, 39-41, 46, 47, 62 and 92-94 reach only bits 15:4 of the CRC-16, and the hash-to-tree table is indexed by crc[3:0] (interface, section 5.1)"
