@@ -60,12 +60,15 @@ module mdf_slice_link (
   assign credit_available = credits != '0;
 
 `ifndef SYNTHESIS
-  // Flops start at random values in simulation, so the checks wait for the
-  // first reset.
+  // Flops start at random values in simulation, so the checks wait for a
+  // reset that lasts two cycles. A reset register that merely starts at 1
+  // holds for one cycle only.
+  logic reset_seen   = 1'b0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_seen <= reset;
+    if (reset & reset_seen)
       checks_armed <= 1'b1;
   end
 
