@@ -294,6 +294,17 @@ this is about 250 ps. That is well below the 450 ps to which the strip is
 balanced. The return nets of the credit loop also
 use the regions beside the lookup, and no top-level net crosses it.
 
+The first trees of the top (run top-cts-01) did not bear out that estimate.
+The branch came to about 0.55 ps per um with the clock wires on M5, and the
+gated trees below the strip's clock gates, whose registers spread along the
+strip's full height, add about 180 ps. The top's clock nets are therefore
+estimated and routed on M6 and M7 only, and the branch ends in the middle of
+the strip. The strip's registers still come later than the partitions', so
+the common target is the later of the partitions' mean register arrival and
+the strip's, and the partition clock ports are delayed to it. The target came
+to about 490 ps at SS, which keeps about 40 ps of the 595 ps limit in hand at
+the latest top register.
+
 8 Port and partition budgets
 ============================
 

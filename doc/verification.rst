@@ -233,3 +233,32 @@ The bench leaves the gaps below.
 - ``scan_en`` is held low, so scan is left to the scan shift simulation.
 - Each random run has one fixed seed, so a run explores the same traffic every
   time.
+- The slice's assertions are armed at the first reset, so they check nothing
+  in the cycles before it. Gate-level simulation with random initial values
+  fired ``idle_head_empty_store`` at time 0 before they were armed, in the
+  lookup's whole sign-off run of this session.
+
+6 Own checks and their negative cases
+=====================================
+
+Each check that the project writes beside sign-off has a negative case in
+``tests/cases/``. A case plants one fault in a copy of a real database or
+netlist, runs the check on both copies, and passes only when the broken copy
+fails on exactly the planted fault and on nothing that the unbroken copy
+passed. ``make checks-negative`` runs the cases listed below.
+
+=============================  ============================================================  ==========================================
+Check                          Planted fault                                                 Target
+=============================  ============================================================  ==========================================
+Floorplan and scan             One pruning macro mirrored, ``clk`` moved to the north edge   ``check-floorplan-negative``
+SLVT share                     Slice cells swapped to SLVT until 45% of its cells            ``check-vt-negative``
+Channels                       ``u_slice1`` moved 6 um east, an 18 um channel                ``check-channels-negative``
+Clock tree                     Three HB4 delay cells on the clock of ``u_slice1``            ``check-clock-tree-negative``
+Flat timing                    Ten HB4 delay cells on ``slot_valid`` of ``u_slice1``         ``check-flat-timing-negative``
+Scan shift simulation          SE of the middle flop of slice chain 2 disconnected           ``scan-sim-negative``
+=============================  ============================================================  ==========================================
+
+The cases were first run on placed databases (``PLACED=1``). There the
+clock-tree case fails, because the placed top has no tree and its unbroken
+copy already misses every clock-tree limit, so a planted fault cannot be told
+apart. Their results on the routed databases are given in the README.

@@ -151,14 +151,23 @@ $(FB)/%/6_final.gds: $(FB)/%/6_final.gds.sha
 # Abstract views of a routed partition, one corner a session
 # ------------------------------------------------------------------------------
 
-$(FB)/%/7_views.sha: $(FB)/%/6_final.odb $(FB)/%/6_final.spef FORCE
+# The slice's views come from its clock-tree database with parasitics
+# estimated from placement, so that the top need not wait for the slice's
+# detailed route, which takes over two hours. The lookup's come from its
+# routed and extracted database.
+flow_view_stage_mdf_slice  := 4_cts
+flow_view_stage_mdf_lookup := 6_final
+flow_view_inputs = $(FB)/$(1)/$(flow_view_stage_$(1)).odb \
+	$(if $(filter 6_final,$(flow_view_stage_$(1))),$(FB)/$(1)/6_final.spef)
+
+$(FB)/%/7_views.sha: $$(call flow_view_inputs,$$*) FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/views.tcl)
 
 $(FB)/%/views/stamp: $(FB)/%/7_views.sha
-	$(call flow_run,$*,7_views_lef,FLOW_VIEW=lef $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_slow,FLOW_VIEW=SS $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_fast,FLOW_VIEW=FF $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_typical,FLOW_VIEW=TT $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_lef,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_slow,FLOW_VIEW=SS FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_fast,FLOW_VIEW=FF FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_typical,FLOW_VIEW=TT FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
 	@touch $@
 
 $(FB)/%.lef $(FB)/%_slow.lib $(FB)/%_fast.lib $(FB)/%_typical.lib: $$(dir $(FB)/$$*)stamp

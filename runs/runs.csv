@@ -21,3 +21,6 @@ ci-01,mdf_slice,make test passed in a clean checkout (7 min 53 s),,,,,,,,,e3e261
 lookup-fp-02,mdf_lookup,global route in a scratch checkout (detailed route stopped in its first pass),1.0,0.0,8.0,0,,1152.1,,52.9,e3e2617
 lookup-route-08,mdf_lookup,5_route clean; 6_final stopped reading its SPEF (STA-1670),1.0,0.0,8.0,0,0,1371.7,9352,63.1,f557d28
 lookup-route-09,mdf_lookup,6_final and GDS; sign-off timing and layout runs,127.3,0.0,-6.0,0,0,1371.7,9352,63.1,61708c1
+slice-cts-08,mdf_slice,4_cts (first detailed pass left 8887 DRC; stopped for the density change),1.3,0.0,5.0,0,8887,2982.2,18150,59.0,2e927b7
+top-cts-01,mdf_top,4_cts in a trial build against trial partition views,15.0,0.0,15.0,,,951.7,5832,3.1,2e927b7
+lookup-route-10,mdf_lookup,6_final and GDS; whole sign-off run,112.4,0.0,0.8,0,0,1320.2,8499,60.7,2e927b7

@@ -8,7 +8,8 @@ set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
     set session_corners [list $view]
 }
-set session_db $::env(FLOW_BUILD)/6_final.odb
+set stage $::env(FLOW_VIEW_STAGE)
+set session_db $::env(FLOW_BUILD)/$stage.odb
 source $::env(FLOW_DIR)/lib/session.tcl
 file mkdir $build/views
 
@@ -21,7 +22,12 @@ if {$view eq "lef"} {
     set ::clock_tree_built 1
     set ::timing_model_view 1
     source $flow_dir/lib/constraints.tcl
-    read_spef $build/6_final.spef
+    if {$stage eq "6_final"} {
+        read_spef $build/6_final.spef
+    } else {
+        set_wire_rc -clock -layer $cts_wire_layer
+        estimate_parasitics -placement
+    }
     set suffix [dict get {SS slow FF fast TT typical} $view]
     write_timing_model -library_name ${design_name}_$suffix $build/views/${design_name}_$suffix.lib
 }

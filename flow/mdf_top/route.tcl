@@ -33,3 +33,17 @@ foreach tag $vt_tags {
         lappend fill_cells ${base}_ASAP7_75t_$tag
     }
 }
+
+# ------------------------------------------------------------------------------
+# Clock nets without non-default rules
+# ------------------------------------------------------------------------------
+
+# The global router stopped in its maze stage on a congested net at the west
+# end of the spine (GRT-0183, heap underflow) while it was also disabling the
+# tree's double-spacing rules there to relieve congestion. The rules are
+# taken off every net before routing instead.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}

@@ -1,0 +1,15 @@
+name,figure,value
+mdf_lookup,bench_copy_rate_gcps,4.2508
+mdf_lookup,bench_first_copy_cycles,15
+mdf_lookup,cell_area_um2,1320.23
+mdf_lookup,core_area_um2,7919.91
+mdf_lookup,die_area_um2,8020.17
+mdf_lookup,excepted_endpoints,0
+mdf_lookup,exceptions,2
+mdf_lookup,hold_slack_ns,0.00084
+mdf_lookup,period_ns,0.941
+mdf_lookup,power_mw,28.8093
+mdf_lookup,setup_slack_ns,0.112443
+mdf_lookup,synth_cells,7189
+mdf_lookup,timed_endpoints,8623
+mdf_lookup,wire_length_um,77530
