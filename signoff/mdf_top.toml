@@ -106,12 +106,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous and enters the two-flop reset synchronizer u_reset.u_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "every flop takes SI in shift, so rst_n reaches no register through D"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

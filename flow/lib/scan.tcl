@@ -314,27 +314,23 @@ proc scan_chain_members {in_port} {
     return [list $head $members]
 }
 
-# The pin or port that the chain's last flop feeds towards scan_out, walking
-# back through the port buffer
-proc scan_chain_tail {out_port last} {
-    set block [ord::get_db_block]
-    set tail_net [[$last findITerm QN] getNet]
-    set bterm [$block findBTerm $out_port]
+# The pin that takes the chain's end to scan_out: the input of the port's own
+# buffer, or the port itself. A buffer further back can also drive functional
+# loads, so it is never the one that is moved.
+proc scan_chain_tail {out_port} {
+    set bterm [[ord::get_db_block] findBTerm $out_port]
     set net [$bterm getNet]
-    if {$net eq $tail_net} {
-        return $bterm
-    }
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            utl::error FLW 17 "No buffer path from the last flop to $out_port."
+    set driver [$net getFirstOutput]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
-        set input [[$driver getInst] findITerm A]
-        if {[$input getNet] eq $tail_net} {
-            return $input
-        }
-        set net [$input getNet]
     }
+    if {$driver ne "NULL" && $loads == 0 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm A]
+    }
+    return $bterm
 }
 
 # Each chain keeps its flops, now grouped by the clock net at their CLK pins
@@ -351,7 +347,7 @@ proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
         if {[llength $members] == 0} {
             utl::error FLW 18 "Chain $chain has no flops."
         }
-        set tail [scan_chain_tail "$scan_out\[$chain\]" [lindex $members end]]
+        set tail [scan_chain_tail "$scan_out\[$chain\]"]
 
         # Synchronizer first stages stay ahead of the flop that they feed
         set pairs {}
@@ -430,7 +426,8 @@ proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
             $si connect $source_net
             set source_net [[$inst findITerm QN] getNet]
         }
-        lappend old_nets [$tail getNet]
+        # The port's old net stays as it is, since it can also be a net of the
+        # module hierarchy, whose removal here leaves the timer a dangling pin.
         $tail disconnect
         $tail connect $source_net
         foreach net [lsort -unique $old_nets] {

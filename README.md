@@ -9,61 +9,72 @@ of 16 ports. It is built on ASAP7 with one core clock of 941 ps (1.0627 GHz).
 The top level `mdf_top` holds the lookup partition `mdf_lookup` once and the
 egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
-![Placed egress slice](doc/images/mdf_slice_place.png)
+![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the placed egress slice (run place-01 below): the two pruning
-macros at the west and east edges, the group macro beside the west one, and
-the band along the south edge that faces the spine.
+The picture shows the routed top level (run top-route-02 below): the lookup at
+half height beside the west strip, the four slices in two columns on either
+side of the spine, and the spine from the lookup's east edge to the east edge
+of the die. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
 ## Targets and results
 
 Each figure below names the run that made it. Runs are listed in
-`runs/runs.csv` and recorded in `runs/`. No level has had a full sign-off run
-yet, so no figure below is signed off.
+`runs/runs.csv` and recorded in `runs/`. The lookup is signed off (SIGNOFF
+PASS). The slice and the top are not, and their misses stand in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, func, placed | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup WNS +20.8 ps (slice), +48.1 ps (lookup), +58.8 ps (top, scratch build against ideal-clock abstracts) | place-01 |
-| Clock period, func, after the clock tree | as above, clocks propagated | -1.3 ps (lookup), -24.5 ps (slice, on `scan_en` paths that only the flow constraints time) | lookup-cts-07, slice-cts-07 |
-| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL) | bench-02 |
-| First copy after acceptance | at most 18 cycles | 15 cycles (RTL) | bench-02 |
+| Sign-off, whole run | SIGNOFF PASS | lookup PASS (27 checks); slice FAIL on clock port skew and 2 slew pins (listed); top: see the state below | lookup-route-10, slice-route-10, top-route-02 |
+| Setup, func, SS, extracted | no violation | lookup +112.4 ps, slice +16.3 ps (sign-off) | lookup-route-10, slice-route-10 |
+| Hold, every mode and corner | no violation | lookup +0.84 ps, slice +1.6 ps (sign-off) | lookup-route-10, slice-route-10 |
+| Flat timing over both levels | no violation | see `runs/flat-01.rst`, each slice instance listed | flat-01 |
+| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) | bench-02, lookup-route-10 |
+| First copy after acceptance | at most 18 cycles | 15 cycles | bench-02 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 17, lookup 27 / 19, slice 30 / 20 | bench-02 |
-| Line and branch coverage | 90% | 100% at every level | bench-02 |
-| Cells at first synthesis | 20,000 / 20,000 / 14,000 (plan) | 16,143 / 7,189 / 3,391 (slice / lookup / top) | place-01 |
-| Partition utilization at the floorplan | 53% | 52.6% (slice), 52.9% (lookup) | place-01, lookup-fp-02 |
-| SLVT share | at most 28% of cells | 0.5% (slice), 0.1% (lookup) after the clock tree | slice-cts-07, lookup-cts-07 |
-| Setup and hold, both modes, SS and FF, extracted | no violation | lookup: setup +127.3 ps (func, SS), hold -6.0 ps on one scan input (listed); slice and top not routed | lookup-route-09 |
-| Insertion delay and skew | 595 ps, 350 ps in a partition, 100 ps skew | lookup: 221.5 ps mean from its clock port, 29.2 ps skew; top not built | lookup-route-09 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | lookup 0.84% (estimate, fakeram power as stated in the limits) | lookup-route-09 |
-| DRC and LVS | no error beyond a stock block's | not yet run | |
+| Line and branch coverage | 90% | 100% at every level, in CI | bench-02 |
+| Cells | about 114,000 placed (plan) | 88,839 logic cells placed over all levels and copies, taps and fill left out (slice 18,574, lookup 8,499, top 6,044) | slice-route-10, lookup-route-10, top-route-02 |
+| Partition utilization at the floorplan | 53% | 52.7% (slice), 52.9% (lookup) | slice-route-10, lookup-fp-02 |
+| Plain channels | at most 12 um | 11.96 um (lookup to west column), 11.99 um (between columns) | top-route-02 |
+| SLVT share | at most 28% of cells | 3.1% over the design, 3.4% at most per level | top-route-02 |
+| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 575.4 ps at the latest sink, 339.3 ps inside a slice (an SRAM clock pin) | flat-01 |
+| Skew over both levels | 100 ps | 135.2 ps (listed) | flat-01 |
+| Static IR drop | 1% in a partition | lookup 0.79%, slice 0.31% (estimates, fakeram power as the limits state) | lookup-route-10, slice-route-10 |
+| Power, workload, TT | none | lookup 28.8 mW, slice 17.8 mW (estimates) | lookup-route-10, slice-route-10 |
+| DRC and LVS | clean | lookup and slice clean; LVS traces metal to pins, ASAP7 has no LVS deck | lookup-route-10, slice-route-10 |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
 are estimates.
 
 ## State
 
-The design is not signed off. The RTL, the reference model and testbench, the
-constraints of every level and mode, and the flow through placement are in
-place, and every level is synthesized at full size and placed on its designed
-floorplan within the period. The lookup is routed with no violation and has a
-GDS, and its sign-off timing and layout groups pass but for one hold miss and
-the port buffers of its scan ports (both listed). The slice's detailed route
-has not converged yet, and the top's clock tree and routing, the whole
-sign-off runs, flat timing across both levels and the RTL freeze are open. Every known miss is listed in `signoff/pending`, and the testbench's
-known weaknesses are listed in `doc/verification.rst`.
+RTL freeze is declared at commit 54ed957: the RTL under `rtl/` is frozen as of
+that commit, and a change after it needs a reason from a report, a review or a
+failing test. The last change before it armed the slice's simulation
+assertions after a reset of two cycles, which the lookup's gate-level
+simulation called for; the synthesized netlists did not change.
+
+Every level has a routed database and a GDS, and a whole `signoff run` of
+each level has been made. The lookup passes. The slice fails on two items
+that are listed in `signoff/pending`. The top's results are in
+`runs/top-route-02.rst`, with its misses in the pending list. The top is
+built against slice views written from the slice's clock-tree database with
+estimated parasitics (`flow/flow.mk`), because the slice's detailed route came
+too late for the top's run. Flat timing reads the routed slice.
 
 The project's own checks are in `scripts/`: the floorplan and scan check
-(`make check-floorplan`, seen to fail on a broken copy by
-`make check-floorplan-negative`), the four-state reset simulation
-(`make xsim`, seen to fail on a forced unknown by `make xsim-inject`), the scan
-shift simulation through every chain (`make scan-sim LEVEL=...`), and the
-SLVT share, channel, clock-tree and flat-timing scripts, which have not yet
-been run on routed databases. The floorplan, SLVT share, channel,
-clock-tree, flat-timing and scan shift checks each have a negative case in
-`tests/cases/` that plants one fault in a copy of a real database and passes
-only when the check fails on exactly that fault. `make checks-negative` runs
-all six. The clock-tree case cannot be seen until the top has a clock tree,
-because the placed top already fails every clock-tree limit.
+(`make check-floorplan`), the four-state reset simulation (`make xsim`), the
+scan shift simulation through every chain (`make scan-sim LEVEL=...`), the
+SLVT share (`make check-vt`), the channels and partition utilization
+(`make check-channels`), insertion delay and skew over both levels
+(`make check-clock-tree`) and flat timing over both levels
+(`make check-flat-timing`). Each has a negative case in `tests/cases/` that
+plants one fault in a copy of a real database and passes only when the check
+fails on exactly that fault; `make checks-negative` runs all six. The
+constraints set no clock-path transition limit, so the clock-tree script does
+not measure clock slew; sign-off's clock check bounds it at 60 ps. Every
+known miss is listed in `signoff/pending`, and the testbench's known
+weaknesses in `doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -94,7 +105,11 @@ the flow through global placement of the slice, `signoff run --early` on the
 placed slice and on the scan-swapped synthesized netlists of the lookup and
 the top, and the floorplan and scan check with its negative case.
 
-`make flow-all` builds the partitions to GDS, writes their views from the
-routed databases and then builds the top, one database a stage under
-`build/LEVEL/`. `make place-slice`, `make route-lookup` and the like stop at a
-stage, and a stage is rebuilt when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs a whole
+`signoff run` of each level and then the project's own checks and their
+negative cases, and prints a count of passed and failed steps. It takes
+several hours. `make handoff` gathers the hand-off views of every level (GDS,
+LEF, Liberty at SS, FF and TT, netlist, SPEF and the sign-off SDC) in
+`build/handoff/LEVEL`. `make flow-all` builds the levels to GDS only, and
+`make place-slice`, `make route-lookup` and the like stop at a stage. A stage
+is rebuilt when the content of its inputs changes, not their dates.
