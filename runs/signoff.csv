@@ -13,3 +13,17 @@ mdf_lookup,setup_slack_ns,0.112443
 mdf_lookup,synth_cells,7189
 mdf_lookup,timed_endpoints,8623
 mdf_lookup,wire_length_um,77530
+mdf_slice,bench_copy_rate_gcps,4.2508
+mdf_slice,bench_first_copy_cycles,15
+mdf_slice,cell_area_um2,3018.8
+mdf_slice,core_area_um2,9334.29
+mdf_slice,die_area_um2,9434.66
+mdf_slice,excepted_endpoints,0
+mdf_slice,exceptions,2
+mdf_slice,hold_slack_ns,0.001631
+mdf_slice,period_ns,0.941
+mdf_slice,power_mw,17.7504
+mdf_slice,setup_slack_ns,0.016321
+mdf_slice,synth_cells,16143
+mdf_slice,timed_endpoints,19095
+mdf_slice,wire_length_um,150557
