@@ -471,14 +471,16 @@ from pins that face a macro's back cross it on M5 and M6.
 =========  ====================  ======================  ==============================
 Level      Outline               Starting utilization    Run
 =========  ====================  ======================  ==============================
-Slice      92.9 x 101.5 um       52.6%                   place-01
+Slice      92.9 x 101.5 um       52.7%                   slice-route-10
 Lookup     92.8 x 86.4 um        52.9%                   lookup-fp-02
-Top        343.4 x 229.0 um      not a target            place-01 (first lookup size)
+Top        343.44 x 228.96 um    not a target            top-route-02
 =========  ====================  ======================  ==============================
 
-At the top the lookup stands one plain channel (12 um) west of the slice
-columns at half height, and the west strip takes the rest of the 1.5:1
-outline.
+At the top the lookup stands one plain channel west of the slice columns at
+half height, and the west strip takes the rest of the 1.5:1 outline. The
+channels came to 11.96 um between the lookup and the west column and
+11.99 um between the columns, and the spine to 24.02 um (run top-route-02).
+The outline is 343.44 x 228.96 um, or 78,634 um2.
 
 10.2 Arrangement
 ----------------

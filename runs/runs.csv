@@ -24,3 +24,7 @@ lookup-route-09,mdf_lookup,6_final and GDS; sign-off timing and layout runs,127.
 slice-cts-08,mdf_slice,4_cts (first detailed pass left 8887 DRC; stopped for the density change),1.3,0.0,5.0,0,8887,2982.2,18150,59.0,2e927b7
 top-cts-01,mdf_top,4_cts in a trial build against trial partition views,15.0,0.0,15.0,,,951.7,5832,3.1,2e927b7
 lookup-route-10,mdf_lookup,6_final and GDS; whole sign-off run,112.4,0.0,0.8,0,0,1320.2,8499,60.7,2e927b7
+slice-route-10a,mdf_slice,5_route stopped in the fourth detailed pass (768 DRC after the third),13.8,0.0,5.0,0,768,3012.8,18492,59.6,ecbed22
+slice-route-10b,mdf_slice,5_route capped at two detailed passes (634 DRC); stopped before final,,,,0,634,,,,e89644e
+slice-route-10,mdf_slice,6_final and GDS; whole sign-off run (FAIL on port skew and 2 slew pins),16.3,0.0,1.6,0,0,3018.8,18574,59.8,e89644e
+top-route-01,mdf_top,6_final and GDS; sign-off stopped after equivalence failed on resp_data[28],-41.2,-52.7,-13.3,0,0,955.6,6044,3.1,671ccca

@@ -55,3 +55,36 @@ routed, as at the top. The rules are not needed for the tree's slew, which
 the sign-off clock checks bound, and they made every pass five to seven
 times slower in the dense region. Run ``10c`` is the slice's layout of this
 release.
+
+4 Result of run 10c
+===================
+
+Run ``10c`` routed the slice with no violation after 8 passes, the first two
+as in ``10b`` (5,346 and 634), then 11, 4, 4 and 0, in about 20 minutes.
+Its whole sign-off run passed every check but two, which are listed in the
+pending list.
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst place1761/A 0.3294 ns (at most 0.32), _21490_/A 0.3276 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.072814 ns (at most 0.04705), init_done$_SDFFE_PP0P_/CLK at 0.3038, mean 0.231; 1 of 308 port registers over
+
+=============================  ==================
+Figure (sign-off)              slice-route-10c
+=============================  ==================
+Setup, func, SS                +16.3 ps
+Hold, worst                    +1.6 ps
+Clock latency, mean            231.0 ps
+Clock skew                     91.1 ps
+Router violations              0
+Static IR drop                 0.31%
+Power, workload                17.8 mW (14.2 mW in the macros)
+=============================  ==================
+
+The clock tree came out later after routing than the tree stage estimated:
+the latest flop moved from 265 to 330 ps and the west pruning macro's clock
+pin to 337 ps, against a 350 ps limit inside the partition. Without the
+spacing rules the router took longer paths for some clock nets through the
+dense region. The slice's views for the top were written from the tree
+database, so the top was balanced to the estimated latency (259.6 ps in the
+slow view), not to this one.
