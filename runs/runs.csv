@@ -28,3 +28,5 @@ slice-route-10a,mdf_slice,5_route stopped in the fourth detailed pass (768 DRC a
 slice-route-10b,mdf_slice,5_route capped at two detailed passes (634 DRC); stopped before final,,,,0,634,,,,e89644e
 slice-route-10,mdf_slice,6_final and GDS; whole sign-off run (FAIL on port skew and 2 slew pins),16.3,0.0,1.6,0,0,3018.8,18574,59.8,e89644e
 top-route-01,mdf_top,6_final and GDS; sign-off stopped after equivalence failed on resp_data[28],-41.2,-52.7,-13.3,0,0,955.6,6044,3.1,671ccca
+top-route-02,mdf_top,6_final and GDS; whole sign-off run,-24.3,-50.9,-13.0,0,0,958.5,6060,3.1,23969e3
+flat-02,all levels,flat timing and clock tree over both levels (fail: top setup and hold; skew 135.5 ps),-24.3,,-13.0,,,,,,23969e3
