@@ -25,7 +25,7 @@ PASS). The slice and the top are not, and their misses stand in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | lookup PASS (27 checks); slice FAIL on clock port skew and 2 slew pins; top FAIL on setup, hold, slew, clock slew and IR drop (all listed) | lookup-route-10, slice-route-10, top-route-02 |
+| Sign-off, whole run | SIGNOFF PASS | lookup PASS (27 checks); slice FAIL on clock port skew and 2 slew pins (25 passed); top FAIL on setup, hold, slew, clock slew, IR drop and the slice's verdict (24 passed), all listed | lookup-route-10, slice-route-10, top-route-02 |
 | Setup, func, SS, extracted | no violation | lookup +112.4 ps, slice +16.3 ps, top -24.3 ps on 5 endpoints (sign-off) | lookup-route-10, slice-route-10, top-route-02 |
 | Hold, every mode and corner | no violation | lookup +0.84 ps, slice +1.6 ps, top -13.0 ps at SS on one scan hop (sign-off) | lookup-route-10, slice-route-10, top-route-02 |
 | Flat timing over both levels | no violation | every slice instance passes (setup +71.7 ps at SS at worst, hold +1.6 ps at FF); top -24.3 / -13.0 ps, lookup hold -0.9 ps at FF | flat-02 |
@@ -33,6 +33,7 @@ PASS). The slice and the top are not, and their misses stand in
 | First copy after acceptance | at most 18 cycles | 15 cycles | bench-02 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 17, lookup 27 / 19, slice 30 / 20 | bench-02 |
 | Line and branch coverage | 90% | 100% at every level, in CI | bench-02 |
+| Scan shift through every chain | every bit back | 8 chains of each partition and 48 at the top pass on the final netlists | top-route-02 |
 | Cells | about 114,000 placed (plan) | 88,855 logic cells placed over all levels and copies, taps and fill left out (slice 18,574, lookup 8,499, top 6,060) | slice-route-10, lookup-route-10, top-route-02 |
 | Partition utilization at the floorplan | 53% | 52.7% (slice), 52.9% (lookup) | slice-route-10, lookup-fp-02 |
 | Plain channels | at most 12 um | 11.96 um (lookup to west column), 11.99 um (between columns) | top-route-02 |
@@ -41,7 +42,7 @@ PASS). The slice and the top are not, and their misses stand in
 | Skew over both levels | 100 ps | 135.5 ps at SS (listed) | flat-02 |
 | Static IR drop | 1% in a partition, 2% at the top | lookup 0.79%, slice 0.31%, top 2.81% (VDD) and 3.33% (VSS) with a 50 um bump array (listed); estimates, fakeram power as the limits state | lookup-route-10, slice-route-10, top-route-02 |
 | Power, workload, TT | none | lookup 28.8 mW, slice 17.8 mW (estimates) | lookup-route-10, slice-route-10 |
-| DRC and LVS | clean | lookup and slice clean, top LVS clean (top DRC: see the state below); LVS traces metal to pins, ASAP7 has no LVS deck | lookup-route-10, slice-route-10, top-route-02 |
+| DRC and LVS | clean | clean at every level (the top's DRC took 40 minutes); LVS traces metal to pins, since ASAP7 has no LVS deck | lookup-route-10, slice-route-10, top-route-02 |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
 are estimates.
