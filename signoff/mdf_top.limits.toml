@@ -42,6 +42,11 @@ output_ns = [0.0, 0.470]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
+# Outline at 53% partition utilization and 12 um channels: 343.44 x 228.96 um
+[[goal]]
+figure = "die_area_um2"
+max    = 79000
+
 # Throughput of the sustained workload, in G copies/s
 [[goal]]
 figure = "bench_copy_rate_gcps"
