@@ -12,7 +12,7 @@ BonettePass-MDF design review
 
 The plan was reviewed twice against the requirements, by readers who had no
 part in it. Each fault below was shown with a concrete case worked through the
-plan. Rows F1 to F9 come from the first review and rows R1 to R4 from the
+plan. Rows F1 to F9 come from the first review and rows R1 to R5 from the
 second. The fixes are part of the specification and of BonettePass-MDF
 interface, and each row names the testbench run or the sign-off step that
 covers it. High severity means that the block would give wrong results, hang
@@ -161,3 +161,16 @@ The faults are listed below.
        ``copy_link_up`` high, and the slice ignores credit pulses up to and
        including the cycle of the rise (interface, section 6.3).
      - ``link_credits``, with credit pulses around the rise
+   * - R5
+     - Software moves a nickname to another way of its hash set by writing
+       the new way and then clearing the old one. A transit descriptor
+       accepted between the two writes finds the nickname valid in two ways.
+       The plan gave no result for two hits, and a hit-way encoder that
+       merges them would address the adjacency record of another RBridge.
+     - high
+     - More than one hit drops the descriptor for reason 3 (several hits),
+       ahead of the tree and reverse-path checks, and drop counter 3 counts
+       it (interface, sections 4.1 and 5.2).
+     - ``drops``, with a nickname moved between ways, no copy from the
+       descriptors between the two writes and their count read from drop
+       counter 3

@@ -29,41 +29,56 @@ are functional (``func``) and scan shift (``shift``, 10 ns).
 The design has three levels. The top level contains the intake, the
 configuration decoder, the issue gate, the result stations and the response
 collector. It holds the lookup partition once and the egress slice partition
-four times, both hardened. The levels and their planned sizes are listed below.
+four times, both hardened. The levels and their cell counts as built are
+listed below. A count is the standard cells of the level's final database,
+without taps and fill, from runs top-route-02, lookup-route-10 and
+slice-route-10.
 
-============  ==============  ============================  =============  ========================================
-Level         Module          Instances                     Planned cells  SRAMs per instance
-============  ==============  ============================  =============  ========================================
-Top           ``mdf_top``     1                             14,000         none
-Lookup        ``mdf_lookup``  ``u_lookup``                  20,000         4 x fakeram7_256x34, 2 x fakeram_256x128
-Egress slice  ``mdf_slice``   ``u_slice0`` to ``u_slice3``  20,000 each    2 x fakeram_256x128, 1 x fakeram_256x64
-============  ==============  ============================  =============  ========================================
+============  ==============  ============================  ============  ========================================
+Level         Module          Instances                     Cells         SRAMs per instance
+============  ==============  ============================  ============  ========================================
+Top           ``mdf_top``     1                             6,060         none
+Lookup        ``mdf_lookup``  ``u_lookup``                  8,499         4 x fakeram7_256x34, 2 x fakeram_256x128
+Egress slice  ``mdf_slice``   ``u_slice0`` to ``u_slice3``  18,574 each   2 x fakeram_256x128, 1 x fakeram_256x64
+============  ==============  ============================  ============  ========================================
 
-This gives 54,000 unique and 114,000 placed cells and 18 SRAMs.
+This gives 33,133 unique and 88,855 placed cells, with the slice counted four
+times, and 18 SRAMs. The plan estimated 54,000 unique and 114,000 placed
+cells.
 
-The first synthesis of each level at full size gave the counts below, from
-the flow's synthesis report of run place-01 (standard cells, before scan, clock tree
-and repair).
+The counts at each step of the flow are listed below. The synthesized and
+placed counts are those of run place-01 (standard cells, before scan, clock
+tree and repair), and the final counts are those of the table above.
 
-============  =============  =================  ================
-Level         Planned cells  Synthesized cells  Placed cells
-============  =============  =================  ================
-Top           14,000         3,391              3,825
-Lookup        20,000         7,189              7,319
-Egress slice  20,000         16,143             16,270
-============  =============  =================  ================
+============  =============  =================  ============  ============
+Level         Planned cells  Synthesized cells  Placed cells  Final cells
+============  =============  =================  ============  ============
+Top           14,000         3,391              3,825         6,060
+Lookup        20,000         7,189              7,319         8,499
+Egress slice  20,000         16,143             16,270        18,574
+============  =============  =================  ============  ============
 
 Every level is below its estimate with its function complete, and no logic
 is added to reach a size. The large tables are SRAMs, the CRC trees, tag
 compares and mask ANDs map into few complex cells, and the register tables are
-flop banks behind clock gates. The top holds only the intake, the issue gate, the stations and the
-return registers (1,376 flops), and the lookup holds 1,820 flops beside its
-six SRAMs. The slice is the largest level because of its copy queue, its 16
-port MACs and VLANs and its 16 copy counters. The whole design places about
-76,000 cells against the plan's 114,000. Slice k serves
-ports 16k to 16k+15 and reads its number from the strap input ``slice_id``,
-which the top level ties. Each SRAM, the clock gate (ICGx1, with SE driven by
-``scan_en``) and the two-flop reset synchronizer sit behind wrapper modules.
+flop banks behind clock gates. The top holds only the intake, the issue gate,
+the stations and the return registers (1,376 flops), and the lookup holds
+1,820 flops beside its six SRAMs. The slice is the largest level because of
+its copy queue, its 16 port MACs and VLANs and its 16 copy counters. The whole
+design places 25,145 cells fewer than the plan. The top accounts for 7,940 of
+them, the lookup for 11,501 and the four slices for 5,704.
+
+The sizing parameter ``COPY_QUEUE_DEPTH`` is 24, the largest depth that the
+architects accept (section 4.1). The slice synthesized to 16,143 cells at that
+depth, below its planned 20,000, so no depth in the accepted range brings it
+nearer the plan, and the counts above stand for this architecture. A larger
+slice would need a deeper queue than the architecture allows or logic without
+a function.
+
+Slice k serves ports 16k to 16k+15 and reads its number from the strap input
+``slice_id``, which the top level ties. Each SRAM, the clock gate (ICGx1, with
+SE driven by ``scan_en``) and the two-flop reset synchronizer sit behind
+wrapper modules.
 
 2 Pipeline and latency
 ======================
@@ -183,7 +198,7 @@ each register added to it raises the floor by one.
 
 The architects accept values up to 24, and within 17 to 24 the value is the
 one that brings the slice nearest its planned 20,000 cells at the first
-synthesis. The slice synthesizes to about half that size at any depth in the
+synthesis. The slice synthesizes to 16,143 cells at the largest depth of the
 range (section 1.1), so ``COPY_QUEUE_DEPTH`` is 24 in this release. A credit
 is returned when the copy select takes the entry's last copy, so a descriptor
 with two or more copies in a slice has a loop one cycle longer, which its rate
@@ -454,7 +469,7 @@ Size                   about 100 x 111 um  about 98 x 100 um
 =====================  ==================  =================
 
 The slice height is set by its 84 um macros and the 16 um band beside them
-(section 10.3), and its width follows from the area. The lookup width holds two
+(section 10.4), and its width follows from the area. The lookup width holds two
 macro columns on each side and the logic between them, and its height follows
 from the area.
 
@@ -476,16 +491,63 @@ Lookup     92.8 x 86.4 um        52.9%                   lookup-fp-02
 Top        343.44 x 228.96 um    not a target            top-route-02
 =========  ====================  ======================  ==============================
 
-At the top the lookup stands one plain channel west of the slice columns at
-half height, and the west strip takes the rest of the 1.5:1 outline. The
-channels came to 11.96 um between the lookup and the west column and
-11.99 um between the columns, and the spine to 24.02 um (run top-route-02).
-The outline is 343.44 x 228.96 um, or 78,634 um2.
+10.2 Outline
+------------
 
-10.2 Arrangement
+The outline of this release follows from the partitions of section 10.1, the
+slice at 92.93 x 101.52 um and the lookup at 92.83 x 86.40 um. Their heights
+are set by their macros. The slice height is its 84 um pruning macros and the
+17.52 um band on the spine side, and the lookup height is its 84 um adjacency
+macros and a 2.4 um core margin. Their widths follow from the cell area at
+53% starting utilization. The sums along both axes of the routed top of run
+top-route-02 are listed below, in um.
+
+===========  ===========================================================================================  ======
+Axis         Items                                                                                        Total
+===========  ===========================================================================================  ======
+North-south  edge 0.55, slice 101.52, spine 24.02, slice 101.52, edge 1.34                                228.96
+East-west    west strip 32.83, lookup 92.83, channel 11.96, slice 92.93, channel 11.99, slice 92.93,      343.44
+             edge 7.96
+===========  ===========================================================================================  ======
+
+The height is set first. Two slice rows and the 24 um spine take 227.06 um,
+and the die edges bring it to 228.96 um. The 1.5:1 aspect ratio then gives a
+width of 1.5 x 228.96 = 343.44 um. The lookup, the two slice columns and the
+two plain channels of 12 um at most take 302.65 um of it, and the remaining
+40.79 um is shared by the west strip and the east edge. The west strip is
+therefore 32.83 um wide, wider than the 24 um of the plan, because the
+outline and not its logic sets its width. The lookup stands one channel west
+of the slice columns at half height. The outline is 78,634 um2.
+
+The die area is shared between the partitions and the top-level regions as
+listed below (run top-route-02).
+
+====================================  ==========  ======
+Region                                Area (um2)  Share
+====================================  ==========  ======
+Four slices                           37,739      48.0%
+Lookup                                8,020       10.2%
+Regions above and below the lookup    13,233      16.8%
+West strip                            7,517       9.6%
+Spine                                 5,232       6.7%
+Channels and die edges                6,893       8.8%
+Die                                   78,634      100.0%
+====================================  ==========  ======
+
+The partitions take 45,759 um2, so 32,875 um2 or 41.8% of the die lies
+outside them. The macro heights set the partition heights, and the slice
+rows and the spine set the die height. The lookup is only 86.4 um tall, and
+the 1.5:1 outline leaves the regions of 71.7 um above it and 70.9 um below
+it to the top level. Those regions, the west strip and the spine carry the
+return nets, the clock branch to the west strip and the top's own logic.
+The top's 6,060 cells take 958.5 um2 and fill 3.1% of its rows, so the
+top-level area is set by the outline and the wiring, not by the top's cells.
+
+10.3 Arrangement
 ----------------
 
-Data flows from west to east. The sizes along both axes are added up below.
+Data flows from west to east. The planned sizes along both axes are added up
+below, and section 10.2 gives those of this release.
 
 ===========  =============================================================================  ======
 Axis         Items                                                                          Total
@@ -517,7 +579,7 @@ column's cross the channel into the spine and run east. The 131 link pins of a
 slice fit in the 16 um band on M4, whose 48 nm pitch gives about 330 tracks
 there.
 
-10.3 Macros
+10.4 Macros
 -----------
 
 The signal pins of the kit's fakeram models all lie on the macro's west edge

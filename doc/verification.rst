@@ -62,9 +62,10 @@ Run                             Cycles   Checks
                                          rise of ``copy_link_up``.
 ``+test=backpressure +seed=5``  17,453   1,500 random descriptors and packets, links stopped at random and
                                          ``resp_ready`` low 70% of the time.
-``+test=drops``                 961      Every drop reason, the priority of the first reason, drop
-                                         counters read, cleared and read again, and descriptors with an
-                                         empty mask.
+``+test=drops``                 1,060    Every drop reason, the priority of the first reason, drop
+                                         counters read, cleared and read again, descriptors with an
+                                         empty mask, and a nickname moved between two ways of its hash
+                                         set with transit descriptors between the two writes.
 ``+test=tables``                18,799   Every table written and read, bits past each field, both staging
                                          registers and their reuse across rows, all-slices writes, top
                                          registers, MAC and VLAN rewritten with copies in flight, reads

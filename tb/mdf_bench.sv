@@ -88,6 +88,7 @@ package mdf_bench_pkg;
     bit            response_level;
     bit            response_waiting;
     bit [63:0]     response_waiting_data;
+    bit [63:0]     last_response;
 
     // ------------------------------------------------------------------------
     // Checks and helpers
@@ -192,8 +193,10 @@ package mdf_bench_pkg;
       response_waiting      = resp_valid && !level;
       response_waiting_data = resp_data;
 
-      if (resp_valid && level)
+      if (resp_valid && level) begin
         board.observe_response(resp_data, cycle);
+        last_response = resp_data;
+      end
     endfunction
 
     function void drive_links();
@@ -1830,6 +1833,129 @@ package mdf_bench_pkg;
         read_config(TARGET_LOOKUP, LOOKUP_DROP_COUNT, 12'(r));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Drops: nickname moved to another way
+    // ------------------------------------------------------------------------
+
+    localparam int MOVE_WINDOW = 4;
+
+    function bit [255:0] move_descriptor(int bridge);
+      bit [255:0] packet;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        packet = transit_descriptor(bridge, pick_valid_tree());
+        if (copies_of(packet) > 0)
+          return packet;
+      end
+      fail("bench: no forwarded descriptor for the moved nickname");
+      return packet;
+    endfunction
+
+    // Software moves an entry by copying its adjacency record, writing the
+    // entry into another way of its hash set and then clearing the old way.
+    // Descriptors accepted between the two writes find two hits and must be
+    // dropped for reason 3, including one that would fail the reverse path.
+    task nickname_move();
+      bit [255:0]      earlier;
+      bit [255:0]      window [MOVE_WINDOW];
+      bit [255:0]      later  [2];
+      bit [255:0]      ingress;
+      bit [255:0]      packet;
+      bit [15:0]       nickname;
+      bit [7:0]        old_row;
+      bit [7:0]        new_row;
+      bit [9:0]        old_number;
+      bit [9:0]        new_number;
+      int              bridge;
+      int              old_way;
+      int              new_way;
+      int              way;
+      longint          copies_before;
+      longint          drops_before;
+      int              first;
+      int              expected_copies;
+      forward_result_t result;
+
+      // Fresh bridge and a free row in another way
+      bridge = bridge_nickname.size();
+      add_bridge(1'b1);
+      if (bridge_nickname.size() != bridge + 1) begin
+        fail("bench: no free row for the nickname to move");
+        return;
+      end
+      nickname = bridge_nickname[bridge];
+      old_way  = bridge_way[bridge];
+      old_row  = nickname_hash(old_way, nickname);
+      new_way  = -1;
+      for (int i = 1; i < WAYS; i++) begin
+        way = (old_way + i) % WAYS;
+        if (new_way < 0 && !way_row_used[way][nickname_hash(way, nickname)])
+          new_way = way;
+      end
+      if (new_way < 0) begin
+        fail("bench: no free way for the nickname to move");
+        return;
+      end
+      new_row    = nickname_hash(new_way, nickname);
+      old_number = {2'(old_way), old_row};
+      new_number = {2'(new_way), new_row};
+
+      // Record copied ahead of the entry, counter cleared
+      write_adjacency(new_number, adjacency_shadow[old_number]);
+      write_config(TARGET_LOOKUP, LOOKUP_DROP_COUNT, 12'(DROP_SEVERAL_HITS), nonzero_word());
+      drain();
+
+      // Descriptors that forward through either entry alone
+      earlier = move_descriptor(bridge);
+      for (int i = 0; i < MOVE_WINDOW - 1; i++)
+        window[i] = move_descriptor(bridge);
+      packet = move_descriptor(bridge);
+      window[MOVE_WINDOW - 1] = with_field(packet, 24, 6, 6'(packet[29:24] ^ 6'h01));
+      result = board.model.forward(window[MOVE_WINDOW - 1]);
+      if (!result.dropped || int'(result.reason) != DROP_REVERSE_PATH)
+        fail("bench: reverse-path descriptor of the move forwards before the move");
+      for (int i = 0; i < 2; i++)
+        later[i] = move_descriptor(bridge);
+      ingress         = ingress_descriptor(valid_hash_index());
+      expected_copies = copies_of(earlier) + copies_of(later[0]) + copies_of(later[1]) + copies_of(ingress);
+
+      // Move, with every packet in consecutive slots
+      copies_before = board.copies_seen[0] + board.copies_seen[1] + board.copies_seen[2] + board.copies_seen[3];
+      drops_before  = board.drops[DROP_SEVERAL_HITS];
+      first         = board.descriptors;
+      send(earlier);
+      write_config(TARGET_LOOKUP, 4'(new_way), 12'(new_row), {30'd0, 1'b1, 9'd0, 8'hFF, nickname});
+      send(window[0]);
+      send(window[1]);
+      send(ingress);
+      send(window[2]);
+      send(window[3]);
+      write_config(TARGET_LOOKUP, 4'(old_way), 12'(old_row), {30'd0, 1'b0, 9'd0, 8'hFF, nickname});
+      send(later[0]);
+      send(later[1]);
+      drain();
+      bridge_way[bridge]             = new_way;
+      way_row_used[old_way][old_row] = 1'b0;
+      way_row_used[new_way][new_row] = 1'b1;
+
+      // Outcome at the links and in drop counter 3
+      if (board.drops[DROP_SEVERAL_HITS] - drops_before != MOVE_WINDOW)
+        fail($sformatf("model drops %0d descriptors for several hits during the move, expected %0d",
+                       board.drops[DROP_SEVERAL_HITS] - drops_before, MOVE_WINDOW));
+      if (board.copies_seen[0] + board.copies_seen[1] + board.copies_seen[2] + board.copies_seen[3]
+          - copies_before != expected_copies)
+        fail($sformatf("%0d copies during the move, expected %0d from the descriptors outside the window",
+                       board.copies_seen[0] + board.copies_seen[1] + board.copies_seen[2]
+                       + board.copies_seen[3] - copies_before, expected_copies));
+      read_config(TARGET_LOOKUP, LOOKUP_DROP_COUNT, 12'(DROP_SEVERAL_HITS));
+      wait_reads_done();
+      if (last_response != 64'(MOVE_WINDOW))
+        fail($sformatf("drop counter %0d reads %0d after the move, expected %0d", DROP_SEVERAL_HITS,
+                       last_response, MOVE_WINDOW));
+      note($sformatf("nickname %h moved from way %0d to way %0d: 10 packets in %0d cycles, %0d drops for reason 3",
+                     nickname, old_way, new_way,
+                     board.accept_cycle_of[first + 7] - board.accept_cycle_of[first] + 1, last_response));
+    endtask
+
     task test_drops();
       bit [255:0] packet;
       bit [15:0]  nickname;
@@ -1948,6 +2074,9 @@ package mdf_bench_pkg;
       wait_sent();
       send_drop(with_field(transit_descriptor(1, 3'd1), 30, 9, 9'(domain_list[1])), -1);
       read_drop_counters();
+
+      // Reason 3 while software moves a nickname between ways
+      nickname_move();
       finish_run();
     endtask
 
@@ -2478,6 +2607,7 @@ package mdf_bench_pkg;
       response_level        = 1'b1;
       response_waiting      = 1'b0;
       response_waiting_data = '0;
+      last_response         = '0;
       ingress_percent       = 25;
       valid_percent         = 100;
       for (int k = 0; k < SLICES; k++) begin
