@@ -36,24 +36,27 @@ set_load 5 [all_outputs]
 # Port budgets
 # ------------------------------------------------------------------------------
 
+# Second budgets, from flat timing over both levels (flat-02): the worst top
+# share of each group over the instances plus 30 ps, rounded up to 10 ps.
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request slot from the issue gate
-set_input_delay  {*}$outside -max 350 [get_ports req_*]
+set_input_delay  {*}$outside -max 230 [get_ports req_*]
 set_input_delay  {*}$outside -min   0 [get_ports req_*]
 
 # Reset from the top
-set_input_delay  {*}$outside -max 600 [get_ports rst_n]
+set_input_delay  {*}$outside -max 250 [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 # Result slot to the stations
-set_output_delay {*}$outside -max 500 [get_ports res_*]
+set_output_delay {*}$outside -max 410 [get_ports res_*]
 set_output_delay {*}$outside -min   0 [get_ports res_*]
 
 # Read data and status
 set return_outputs [get_ports {rd_valid rd_data* init_done}]
-set_output_delay {*}$outside -max 400 $return_outputs
+set_output_delay {*}$outside -max 290 $return_outputs
 set_output_delay {*}$outside -min   0 $return_outputs
 
 # Scan

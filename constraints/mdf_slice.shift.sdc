@@ -47,6 +47,9 @@ set_load         5                                  [all_outputs]
 # Port budgets
 # ------------------------------------------------------------------------------
 
+# Second budgets, from flat timing over both levels (flat-02): the worst top
+# share of each group over the instances plus 30 ps, rounded up to 10 ps.
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -59,17 +62,17 @@ set_output_delay {*}$outside -min    0 [get_ports scan_out*]
 
 # Functional ports carry no traffic in shift and keep their func budgets.
 set station_inputs [get_ports {slot_valid slot_data* slice_id*}]
-set_input_delay  {*}$outside -max  350 $station_inputs
+set_input_delay  {*}$outside -max  320 $station_inputs
 set_input_delay  {*}$outside -min    0 $station_inputs
-set_input_delay  {*}$outside -max  600 [get_ports rst_n]
+set_input_delay  {*}$outside -max  310 [get_ports rst_n]
 set_input_delay  {*}$outside -min    0 [get_ports rst_n]
-set_input_delay  {*}$outside -max  620 [get_ports copy_credit]
+set_input_delay  {*}$outside -max  520 [get_ports copy_credit]
 set_input_delay  {*}$outside -min    0 [get_ports copy_credit]
 
 set link_outputs [get_ports {copy_valid copy_data* copy_link_up}]
-set_output_delay {*}$outside -max  680 $link_outputs
+set_output_delay {*}$outside -max  700 $link_outputs
 set_output_delay {*}$outside -min    0 $link_outputs
 
 set return_outputs [get_ports {rd_valid rd_data* queue_free* init_done}]
-set_output_delay {*}$outside -max  400 $return_outputs
+set_output_delay {*}$outside -max  200 $return_outputs
 set_output_delay {*}$outside -min    0 $return_outputs

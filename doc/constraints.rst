@@ -115,7 +115,8 @@ is the partitions' scan budget less 200 ps.
 A slice budget is the time that the top level and the outside take before a
 slice input or after a slice output. It is set by the west-column instances,
 whose copy links and credits cross about 130 um of top wire and a port buffer,
-125 to 160 ps at SS. The budgets and their shares are listed below.
+125 to 160 ps at SS. The first budgets and their planned shares are listed
+below. The constraint files hold the second budgets of section 4.4.
 
 ========================================================  =======  ======  =================  ===========
 Slice ports                                               Dir      Budget  Top share          Left inside
@@ -145,8 +146,9 @@ register beside the pin. ``slice_id`` is a strap timed with the station budget.
 4.3 Lookup
 ----------
 
-The lookup has budgets of its own, listed below. Every lookup port except
-``clk`` is also registered at the pin.
+The lookup has budgets of its own. The first set is listed below, and the
+second, which the constraint files hold, is in section 4.4. Every lookup port
+except ``clk`` is also registered at the pin.
 
 ========================================  =======  ======  ===========
 Lookup ports                              Dir      Budget  Left inside
@@ -162,6 +164,125 @@ The issue register stands beside the lookup's west edge. The result fans out
 along the spine to four stations, the farthest about 170 um from the lookup's
 east edge, and so gets the largest data budget. The reset and scan budgets are
 those of the slice, for the same reasons.
+
+4.4 Budget record
+-----------------
+
+The first budgets were checked against flat timing of both levels on the
+databases of run flat-02 (top-route-02, lookup-route-10 and slice-route-10),
+and the second budgets are set from that run. ``make check-port-budget`` takes
+the figures at SS and FF. It times each partition alone from its final netlist
+and SPEF with its own ``func`` set, and then the flat design with the top's
+``func`` set and the SPEF of every instance.
+
+The top's share counts from the mean late clock arrival at the flops of the
+instance, which is the reference that ``at_mean_arrival`` picks. In the
+partitions alone the reference register lies within 1.2 ps of that mean at
+both corners. For an input the share is the latest arrival at the nearest load
+inside the partition. For an output it is the output delay that gives the same
+required time at the driver inside the partition, so the whole boundary net
+counts as the top's. The time left inside is the partition's own worst setup
+slack of the group at SS, which moves one for one with the budget.
+
+Each second budget is the worst share over the instances at SS plus a margin
+of 30 ps, rounded up to 10 ps. The margin covers a rebuilt top that buffers or
+routes a boundary net a little differently, since one more BUFx4 on a short net
+takes about 26 ps at SS. Every share at FF is smaller than at SS. The
+second budgets apply to the ``func``, ``shift`` and flow sets of both
+partitions, and the scan ports keep their budgets.
+
+The slice record is listed below in ps, with setup at SS and hold at FF
+through the partition pins of each instance. ``slice_id`` is tied off in the
+top, so 93 of the 95 station pins carry timed paths.
+
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+| Ports                    | Dir | First | Second | Inside | Inside | Instance | Top   | Setup  | Hold   | Setup    | Hold     |
+|                          |     |       |        | first  | second |          | share | SS     | FF     | SS       | FF       |
+|                          |     |       |        |        |        |          |       | before | before | after    | after    |
++==========================+=====+=======+========+========+========+==========+=======+========+========+==========+==========+
+| ``slot_valid``,          | in  | 350   | 320    | 293.4  | 323.4  | u_slice0 | 267.5 | 310.0  | 32.0   | not yet  | not yet  |
+| ``slot_data``,           |     |       |        |        |        +----------+-------+--------+--------+ measured | measured |
+| ``slice_id``             |     |       |        |        |        | u_slice1 | 281.4 | 297.8  | 59.5   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice2 | 267.4 | 310.1  | 47.9   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice3 | 281.2 | 298.0  | 59.2   |          |          |
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+| ``rst_n``                | in  | 600   | 310    | 123.5  | 413.5  | u_slice0 | 235.2 | 447.5  | 141.2  | not yet  | not yet  |
+|                          |     |       |        |        |        +----------+-------+--------+--------+ measured | measured |
+|                          |     |       |        |        |        | u_slice1 | 279.8 | 392.3  | 187.9  |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice2 | 233.8 | 449.2  | 139.7  |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice3 | 279.1 | 393.1  | 187.3  |          |          |
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+| ``copy_credit``          | in  | 620   | 520    | 114.2  | 214.2  | u_slice0 | 480.3 | 184.5  | 88.6   | not yet  | not yet  |
+|                          |     |       |        |        |        +----------+-------+--------+--------+ measured | measured |
+|                          |     |       |        |        |        | u_slice1 | 437.3 | 270.9  | 34.8   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice2 | 464.5 | 212.3  | 68.6   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice3 | 440.3 | 266.2  | 37.3   |          |          |
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+| ``copy_valid``,          | out | 680   | 700    | 16.5   | -3.5   | u_slice0 | 667.1 | 91.1   | 100.2  | not yet  | not yet  |
+| ``copy_data``,           |     |       |        |        |        +----------+-------+--------+--------+ measured | measured |
+| ``copy_link_up``         |     |       |        |        |        | u_slice1 | 574.3 | 194.1  | 54.3   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice2 | 644.9 | 102.2  | 97.5   |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice3 | 516.9 | 189.4  | 56.5   |          |          |
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+| ``rd_valid``,            | out | 400   | 200    | 150.7  | 350.7  | u_slice0 | 161.1 | 473.1  | 1.0    | not yet  | not yet  |
+| ``rd_data``,             |     |       |        |        |        +----------+-------+--------+--------+ measured | measured |
+| ``queue_free``,          |     |       |        |        |        | u_slice1 | 167.4 | 429.4  | -0.9   |          |          |
+| ``init_done``            |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice2 | 160.6 | 477.2  | 2.3    |          |          |
+|                          |     |       |        |        |        +----------+-------+--------+--------+          |          |
+|                          |     |       |        |        |        | u_slice3 | 166.5 | 433.0  | -1.9   |          |          |
++--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
+
+The lookup record is listed below in the same form, for its one instance
+u_lookup.
+
+========================================  ===  =====  ======  ======  ======  =====  ========  =======  ================  ================
+Lookup ports                              Dir  First  Second  Inside  Inside  Top    Setup SS  Hold FF  Setup SS          Hold FF
+                                                              first   second  share  before    before   after             after
+========================================  ===  =====  ======  ======  ======  =====  ========  =======  ================  ================
+``req_valid``, ``req_data``               in   350    230     276.6   396.6   196.1  430.2     54.6     not yet measured  not yet measured
+``rst_n``                                 in   600    250     117.0   467.0   213.2  476.2     126.7    not yet measured  not yet measured
+``res_valid``, ``res_data``               out  500    410     165.7   255.7   371.8  363.3     74.1     not yet measured  not yet measured
+``rd_valid``, ``rd_data``, ``init_done``  out  400    290     112.4   222.4   256.1  401.9     42.9     not yet measured  not yet measured
+========================================  ===  =====  ======  ======  ======  =====  ========  =======  ================  ================
+
+Every group keeps more than the margin inside at its second budget except the
+copy link outputs. At 700 ps the slice of slice-route-10 misses by 3.5 ps, and
+33.5 ps more is needed to keep the margin. The largest share is that of
+u_slice0, whose link nets cross the channel into the spine from the slice's own
+port buffer. That wire and the top's port buffer take 197 ps, against the 125
+to 160 ps planned in section 4.2. Inside, the worst link paths take up to
+214.5 ps from the reference register through the register's QN, an inverter, a
+placement buffer and the port buffer, and six of the 130 link ports have less
+than 50 ps of slack at the first budget. The slice is therefore hardened again
+against 700 ps, and the 33.5 ps must come from those paths unless the top
+buffers the west-column links.
+
+The partition alone reads better than flat timing on every input group, by up
+to 70 ps (``copy_credit`` of u_slice0). Each partition set drives its inputs
+with a BUFx2, but in place the top drives ``slot_valid`` into all four slices
+with one INVx2, which leaves 221 ps of slew at the first cell of u_slice0.
+The credits and ``rst_n`` arrive over long wires with slow edges too, so the
+first cell inside the pin is slower than the partition alone shows. The rest,
+about 25 ps, is the OCV of the top's part of the clock tree, because a capture
+counts from its early arrival and the budget from the late mean. Every input
+group keeps at least 214 ps inside at its second budget, which covers this. On
+the outputs the difference is at most 21.8 ps (link outputs), within the
+margin.
+
+Hold at FF is met through every group except the read-data returns of u_slice1
+and u_slice3, which miss by 0.9 and 1.9 ps at the top's collector registers.
+These are the top's own hold misses of flat-02, and the hold budgets of 0 ps
+stay as they are. The after columns are filled from the flat run on the
+rehardened levels, which has not been made yet.
 
 5 Port budgets in shift
 =======================

@@ -408,13 +408,14 @@ reason in the SDC.
 ------------
 
 The budgets above are the first set. After the first flat timing run with
-extracted parasitics across both levels, the budgets are set once more and both
-partitions are hardened again against the second set. For each port group the
-new top share is the worst top-level delay measured at SS over all instances,
-plus half of the group's worst flat slack, and the partition gets the rest of
-the period. A negative flat slack is shared in the same way. The slice's second
-set again holds for all four instances. Both sets and the flat slack of each
-instance, before and after, are kept in the run records.
+extracted parasitics across both levels (flat-02), the budgets were set once
+more and both partitions are hardened again against the second set. For each
+port group the new budget is the worst top share measured at SS over the
+instances plus 30 ps, rounded up to 10 ps, and the partition gets the rest of
+the period. The 30 ps cover one more BUFx4 on a rebuilt boundary net. The
+slice's second set again holds for all four instances. Both sets and the flat
+slack of each instance, before and after, are kept in the budget record of the
+constraints notes.
 
 9 Power and IR drop
 ===================

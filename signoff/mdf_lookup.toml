@@ -39,7 +39,8 @@ sdc  = ["constraints/mdf_lookup.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Budgets are the time outside the lookup port, from the mean clock arrival
-# at the lookup registers.
+# at the lookup registers. These are the second budgets, set from flat
+# timing over both levels (flat-02).
 [[timing.port]]
 name      = ["clk"]
 modes     = ["func", "shift"]
@@ -49,28 +50,28 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.350]
+input_ns  = [0.0, 0.230]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.250]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["res_*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.410]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["rd_*", "init_done"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.290]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -78,7 +79,7 @@ load_ff   = 5.0
 name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.410]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 

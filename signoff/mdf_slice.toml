@@ -39,7 +39,8 @@ sdc  = ["constraints/mdf_slice.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Budgets are the time outside the slice port, from the mean clock arrival
-# at the slice registers. One set serves all four instances.
+# at the slice registers. One set serves all four instances. These are the
+# second budgets, set from flat timing over both levels (flat-02).
 [[timing.port]]
 name      = ["clk"]
 modes     = ["func", "shift"]
@@ -49,29 +50,29 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["slot_*", "slice_id*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.350]
+input_ns  = [0.0, 0.320]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.310]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["copy_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.620]
-output_ns = [0.0, 0.680]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.700]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["rd_*", "queue_free*", "init_done"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.200]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
