@@ -107,19 +107,71 @@ $(check_flat)/%.v: $(CHECK_BUILD)/%/3_place.odb
 	  $(check_openroad) scripts/flat_views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/$*.log; echo "FAIL flat_views: $*"; exit 1; }
 
+# Both corners are measured before the verdict, and a corner that leaves no
+# verdict row in the table fails.
 check-clock-tree: $(check_flat_views)
+	@mkdir -p $(CHECK_BUILD)/flat
+	@rm -f $(CHECK_BUILD)/flat/clock_tree.txt
 	@for corner in SS FF; do \
 	  CHECK_VIEWS=$(check_views) CHECK_CORNER=$$corner CHECK_PLACED=$(PLACED) \
-	    $(check_sta) scripts/clock_tree.tcl || exit 1; \
-	done
+	    CHECK_TABLE=$(CHECK_BUILD)/flat/clock_tree.txt $(check_sta) scripts/clock_tree.tcl || status=1; \
+	done; \
+	[ -f $(CHECK_BUILD)/flat/clock_tree.txt ] && cat $(CHECK_BUILD)/flat/clock_tree.txt; \
+	for corner in SS FF; do \
+	  grep -q "^$$corner  *verdict " $(CHECK_BUILD)/flat/clock_tree.txt 2>/dev/null \
+	    || { echo "FAIL clock_tree $$corner: no verdict in $(CHECK_BUILD)/flat/clock_tree.txt"; status=1; }; \
+	done; \
+	exit $${status:-0}
 
+# Each session also writes its worst paths by owner for hand-off, and in func
+# the flat slack at every partition pin, which check-view-trust reads.
 check-flat-timing: $(check_flat_views)
-	@mkdir -p $(CHECK_BUILD)/flat
+	@mkdir -p $(CHECK_BUILD)/flat $(CHECK_BUILD)/handoff/flat
 	@rm -f $(CHECK_BUILD)/flat/flat_timing.txt
 	@for mode in func shift; do for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  pins=$(if $(PLACED),,$$([ $$mode = func ] && echo $(CHECK_BUILD)/flat/flat_pins_func_$$lower.txt)); \
+	  rm -f $(CHECK_BUILD)/handoff/flat/flat_$${mode}_$$lower.rpt; \
 	  CHECK_VIEWS=$(check_views) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PLACED=$(PLACED) \
-	    CHECK_TABLE=$(CHECK_BUILD)/flat/flat_timing.txt $(check_sta) scripts/flat_timing.tcl || status=1; \
-	done; done; cat $(CHECK_BUILD)/flat/flat_timing.txt; exit $${status:-0}
+	    CHECK_TABLE=$(CHECK_BUILD)/flat/flat_timing.txt CHECK_REPORT=$(CHECK_BUILD)/handoff/flat/flat_$${mode}_$$lower.rpt \
+	    CHECK_PINS=$$pins $(check_sta) scripts/flat_timing.tcl || status=1; \
+	  [ -s $(CHECK_BUILD)/handoff/flat/flat_$${mode}_$$lower.rpt ] \
+	    || { echo "FAIL flat_timing $$mode $$corner: no report"; status=1; }; \
+	done; done; \
+	cat $(CHECK_BUILD)/flat/flat_timing.txt && cp $(CHECK_BUILD)/flat/flat_timing.txt $(CHECK_BUILD)/handoff/flat/ \
+	  || { echo "FAIL flat_timing: no summary table"; status=1; }; \
+	exit $${status:-0}
+
+# The top with the partitions' Liberty views against flat timing, setup at SS
+# and hold at FF. The flat pin slack of check-flat-timing is reused while it is
+# newer than every netlist, SPEF and script that it comes from.
+.PHONY: check-view-trust
+
+check-view-trust:
+	@$(if $(PLACED),echo "FAIL view_trust: the views are compared on routed databases only"; exit 1)
+	@mkdir -p $(CHECK_BUILD)/flat $(CHECK_BUILD)/handoff/flat
+	@rm -f $(CHECK_BUILD)/handoff/flat/view_trust.txt
+	@for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  pins=$(CHECK_BUILD)/flat/flat_pins_func_$$lower.txt; \
+	  newer=$$(find $(foreach level,mdf_top mdf_lookup mdf_slice,$(CHECK_BUILD)/$(level)/6_final.v $(CHECK_BUILD)/$(level)/6_final.spef) \
+	    constraints/mdf_top.func.sdc scripts/flat_timing.tcl -newer $$pins 2>&1); \
+	  if [ ! -s $$pins ] || [ -n "$$newer" ]; then \
+	    rm -f $$pins $(CHECK_BUILD)/flat/flat_pins_func_$$lower.table; \
+	    CHECK_VIEWS=$(CHECK_BUILD)/%s/6_final CHECK_MODE=func CHECK_CORNER=$$corner \
+	      CHECK_TABLE=$(CHECK_BUILD)/flat/flat_pins_func_$$lower.table CHECK_PINS=$$pins \
+	      $(check_sta) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat/flat_pins_func_$$lower.log 2>&1; \
+	    grep 'pin slack of' $(CHECK_BUILD)/flat/flat_pins_func_$$lower.log; \
+	  fi; \
+	  CHECK_BUILD=$(CHECK_BUILD) CHECK_CORNER=$$corner CHECK_FLAT=$$pins \
+	    CHECK_TABLE=$(CHECK_BUILD)/handoff/flat/view_trust.txt $(check_sta) scripts/view_trust.tcl || status=1; \
+	done; \
+	[ -f $(CHECK_BUILD)/handoff/flat/view_trust.txt ] && cat $(CHECK_BUILD)/handoff/flat/view_trust.txt; \
+	for row in "setup  SS" "hold   FF"; do \
+	  grep -q "^$$row " $(CHECK_BUILD)/handoff/flat/view_trust.txt 2>/dev/null \
+	    || { echo "FAIL view_trust: no $$row rows in $(CHECK_BUILD)/handoff/flat/view_trust.txt"; status=1; }; \
+	done; \
+	exit $${status:-0}
 
 # ------------------------------------------------------------------------------
 # Negative cases of the clock tree and flat timing
