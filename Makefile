@@ -10,7 +10,7 @@ BUILD   := $(CURDIR)/build
 
 .PHONY: test bench flow-ci function-slice function-lookup function-top \
 	scan-netlist-lookup scan-netlist-top early-slice early-lookup early-top \
-	signoff signoff-slice signoff-lookup signoff-top handoff
+	signoff signoff-slice signoff-lookup signoff-top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -59,29 +59,16 @@ early-lookup early-top: early-%:
 # ----------------------------------------------------------------------------
 
 # Every level to GDS with the partitions' views, a whole signoff run of each
-# level, then the project's own checks. The summary counts each step.
+# level, then the hand-off views and the project's own checks. The summary
+# counts each step. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 signoff:
-	@scripts/signoff_all.sh
+	@THREADS=$(THREADS) scripts/signoff_all.sh
+
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
 signoff-slice signoff-lookup signoff-top: signoff-%: gds-%
-	signoff run signoff/mdf_$*.toml -j $(THREADS) --out build/signoff/mdf_$*
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the sign-off
-# SDC of every level, in build/handoff/LEVEL
-handoff: flow-all views-slice views-lookup views-top
-	@for level in $(LEVELS); do \
-	  out=$(BUILD)/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/6_final.gds $$out/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $$out/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $$out/$$level.spef; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
-	  echo "handoff $$level: $$(ls $$out | tr '\n' ' ')"; \
-	done
+	signoff run signoff/mdf_$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/mdf_$* $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Flow and the project's own checks
@@ -90,3 +77,5 @@ handoff: flow-all views-slice views-lookup views-top
 include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sim.mk
+-include scripts/handoff.mk
+-include scripts/budget.mk

@@ -19,8 +19,10 @@ flow_blocks_mdf_top := mdf_lookup mdf_slice
 
 flow_rtl_files = $(FLOW_RTL_LIST) $(addprefix $(FLOW_RTL_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(FLOW_RTL_LIST) 2>/dev/null))
 
+# A level may have a thread count of its own (THREADS_mdf_lookup=6), so that
+# levels built side by side share the cores. Results repeat at a fixed count.
 flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_LEVEL=$(1) FLOW_BUILD=$(FB)/$(1) \
-	FLOW_BUILD_ROOT=$(FB) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_BUILD_ROOT=$(FB) FLOW_THREADS=$(or $(THREADS_$(1)),$(FLOW_THREADS)) \
 	FLOW_SDC=$(FLOW_CONSTRAINTS)/$(1).flow.sdc \
 	FLOW_RTL_ROOT=$(FLOW_RTL_ROOT) FLOW_RTL_LIST=$(FLOW_RTL_LIST)
 
@@ -43,15 +45,15 @@ endef
 flow_block_views = $(foreach block,$(flow_blocks_$(1)),$(FB)/$(block)/views/$(block).lef \
 	$(FB)/$(block)/views/$(block)_slow.lib $(FB)/$(block)/views/$(block)_fast.lib)
 
-openroad_run = openroad -no_init -exit
+openroad_run = FLOW_SCRIPT=$(1) openroad -no_init -exit $(FLOW_LIB)/run.tcl
 
 .PHONY: FORCE
 FORCE:
 
 .PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_cts.sha \
-	$(FB)/%/5_route.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
+	$(FB)/%/5_route.sha $(FB)/%/5_eco.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
 	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb $(FB)/%/4_cts.odb \
-	$(FB)/%/5_route.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds \
+	$(FB)/%/5_route.odb $(FB)/%/5_eco.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds \
 	$(FB)/%/6_final.v $(FB)/%/6_final.def $(FB)/%/6_final.spef
 
 # ------------------------------------------------------------------------------
@@ -78,7 +80,7 @@ $(FB)/%/2_floorplan.sha: $(FB)/%/1_synth.v $$(call flow_block_views,$$*) FORCE
 	  $(FLOW_LIB)/floorplan.tcl $(wildcard $(FLOW_LIB)/pdn_*.tcl) $(FLOW_DIR)/$*/floorplan.tcl)
 
 $(FB)/%/2_floorplan.odb: $(FB)/%/2_floorplan.sha
-	$(call flow_run,$*,2_floorplan,$(openroad_run) $(FLOW_LIB)/floorplan.tcl)
+	$(call flow_run,$*,2_floorplan,$(call openroad_run,$(FLOW_LIB)/floorplan.tcl))
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -89,7 +91,7 @@ $(FB)/%/3_place.sha: $(FB)/%/2_floorplan.odb FORCE
 	  $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/report.tcl)
 
 $(FB)/%/3_place.odb: $(FB)/%/3_place.sha
-	$(call flow_run,$*,3_place,$(openroad_run) $(FLOW_LIB)/place.tcl)
+	$(call flow_run,$*,3_place,$(call openroad_run,$(FLOW_LIB)/place.tcl))
 	@cat $(FB)/$*/reports/place_summary.txt
 
 # ------------------------------------------------------------------------------
@@ -101,7 +103,7 @@ $(FB)/%/4_cts.sha: $(FB)/%/3_place.odb FORCE
 	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/report.tcl $(FLOW_DIR)/$*/clock.tcl)
 
 $(FB)/%/4_cts.odb: $(FB)/%/4_cts.sha
-	$(call flow_run,$*,4_cts,$(openroad_run) $(FLOW_LIB)/cts.tcl)
+	$(call flow_run,$*,4_cts,$(call openroad_run,$(FLOW_LIB)/cts.tcl))
 	@cat $(FB)/$*/reports/cts_summary.txt
 
 # ------------------------------------------------------------------------------
@@ -113,19 +115,32 @@ $(FB)/%/5_route.sha: $(FB)/%/4_cts.odb FORCE
 	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/report.tcl $(FLOW_DIR)/$*/route.tcl)
 
 $(FB)/%/5_route.odb: $(FB)/%/5_route.sha
-	$(call flow_run,$*,5_route,$(openroad_run) $(FLOW_LIB)/route.tcl)
-	@cat $(FB)/$*/reports/route_summary.txt
+	$(call flow_run,$*,5_route,$(call openroad_run,$(FLOW_LIB)/route.tcl))
+	@cat $(FB)/$*/reports/global_route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+$(FB)/%/5_eco.sha: $(FB)/%/5_route.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
+	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl \
+	  $(FLOW_DIR)/$*/route.tcl)
+
+$(FB)/%/5_eco.odb: $(FB)/%/5_eco.sha
+	$(call flow_run,$*,5_eco,$(call openroad_run,$(FLOW_LIB)/eco.tcl))
+	@cat $(FB)/$*/reports/eco_before_corners.txt
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
 
-$(FB)/%/6_final.sha: $(FB)/%/5_route.odb FORCE
+$(FB)/%/6_final.sha: $(FB)/%/5_eco.odb FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
 	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl)
 
 $(FB)/%/6_final.odb: $(FB)/%/6_final.sha
-	$(call flow_run,$*,6_final,$(openroad_run) $(FLOW_LIB)/final.tcl)
+	$(call flow_run,$*,6_final,$(call openroad_run,$(FLOW_LIB)/final.tcl))
 	@cat $(FB)/$*/reports/final_summary.txt
 
 $(FB)/%/6_final.v $(FB)/%/6_final.def $(FB)/%/6_final.spef: $(FB)/%/6_final.odb
@@ -151,11 +166,11 @@ $(FB)/%/6_final.gds: $(FB)/%/6_final.gds.sha
 # Abstract views of a routed partition, one corner a session
 # ------------------------------------------------------------------------------
 
-# The slice's views come from its clock-tree database with parasitics
-# estimated from placement, so that the top need not wait for the slice's
-# detailed route, which takes over two hours. The lookup's come from its
-# routed and extracted database.
-flow_view_stage_mdf_slice  := 4_cts
+# The views come from the routed and extracted databases, so the top is
+# balanced to the latency that the partitions have after routing. Views from
+# the slice's tree stage gave 259.6 ps of own latency at SS against 339.3 ps
+# routed (top-route-02).
+flow_view_stage_mdf_slice  := 6_final
 flow_view_stage_mdf_lookup := 6_final
 flow_view_inputs = $(FB)/$(1)/$(flow_view_stage_$(1)).odb \
 	$(if $(filter 6_final,$(flow_view_stage_$(1))),$(FB)/$(1)/6_final.spef)
@@ -164,10 +179,10 @@ $(FB)/%/7_views.sha: $$(call flow_view_inputs,$$*) FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/views.tcl)
 
 $(FB)/%/views/stamp: $(FB)/%/7_views.sha
-	$(call flow_run,$*,7_views_lef,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_slow,FLOW_VIEW=SS FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_fast,FLOW_VIEW=FF FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
-	$(call flow_run,$*,7_views_typical,FLOW_VIEW=TT FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(openroad_run) $(FLOW_LIB)/views.tcl)
+	$(call flow_run,$*,7_views_lef,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(call openroad_run,$(FLOW_LIB)/views.tcl))
+	$(call flow_run,$*,7_views_slow,FLOW_VIEW=SS FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(call openroad_run,$(FLOW_LIB)/views.tcl))
+	$(call flow_run,$*,7_views_fast,FLOW_VIEW=FF FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(call openroad_run,$(FLOW_LIB)/views.tcl))
+	$(call flow_run,$*,7_views_typical,FLOW_VIEW=TT FLOW_VIEW_STAGE=$(flow_view_stage_$*) $(call openroad_run,$(FLOW_LIB)/views.tcl))
 	@touch $@
 
 $(FB)/%.lef $(FB)/%_slow.lib $(FB)/%_fast.lib $(FB)/%_typical.lib: $$(dir $(FB)/$$*)stamp
@@ -177,13 +192,14 @@ $(FB)/%.lef $(FB)/%_slow.lib $(FB)/%_fast.lib $(FB)/%_typical.lib: $$(dir $(FB)/
 # Targets by level
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-% floorplan-% place-% cts-% route-% final-% gds-% views-% ci-place-slice flow-all
+.PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% gds-% views-% ci-place-slice flow-all
 
 synth-%: $(FB)/$$(flow_level_$$*)/1_synth.v ;
 floorplan-%: $(FB)/$$(flow_level_$$*)/2_floorplan.odb ;
 place-%: $(FB)/$$(flow_level_$$*)/3_place.odb ;
 cts-%: $(FB)/$$(flow_level_$$*)/4_cts.odb ;
 route-%: $(FB)/$$(flow_level_$$*)/5_route.odb ;
+eco-%: $(FB)/$$(flow_level_$$*)/5_eco.odb ;
 final-%: $(FB)/$$(flow_level_$$*)/6_final.odb ;
 gds-%: $(FB)/$$(flow_level_$$*)/6_final.gds ;
 views-%: $(FB)/$$(flow_level_$$*)/views/stamp ;

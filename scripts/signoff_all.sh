@@ -5,50 +5,78 @@
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_all
+log=build/signoff_all
+mkdir -p $log
 threads=${THREADS:-8}
+record=${SIGNOFF_RECORD:-}
 passed=0
 failed=0
 
-step() {
+# A step runs in the background with its own log, and wait_steps collects the
+# verdicts of those started since the last wait.
+declare -A pids=()
+
+start() {
   local name=$1
   shift
-  echo "[signoff] $name"
-  if "$@" > build/signoff_all/$name.log 2>&1; then
-    echo "PASS  $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $name"
-    tail -n 25 build/signoff_all/$name.log
-    failed=$((failed + 1))
-  fi
+  echo "[signoff] $(date +%H:%M:%S) start $name"
+  "$@" > $log/$name.log 2>&1 &
+  pids[$name]=$!
+}
+
+wait_steps() {
+  local name
+  for name in "${!pids[@]}"; do
+    if wait "${pids[$name]}"; then
+      echo "[signoff] $(date +%H:%M:%S) PASS  $name"
+      passed=$((passed + 1))
+    else
+      echo "[signoff] $(date +%H:%M:%S) FAIL  $name"
+      tail -n 25 $log/$name.log
+      failed=$((failed + 1))
+    fi
+    grep -h '^SIGNOFF' $log/$name.log || true
+  done
+  pids=()
+}
+
+mk() {
+  make --no-print-directory "$@"
+}
+
+# signoff is called directly, not through make, so that only one make at a
+# time walks the flow's stamps.
+run_signoff() {
+  local level=$1 jobs=$2
+  signoff run signoff/$level.toml -j $jobs --out build/signoff/$level $record
 }
 
 # ----------------------------------------------------------------------------
-# Layout of every level
+# Partitions, then the top on their routed views
 # ----------------------------------------------------------------------------
-step flow make --no-print-directory flow-all THREADS=$threads
-step handoff make --no-print-directory handoff THREADS=$threads
+
+# The slice is the longest level, so it gets the larger share of the cores
+# while the lookup and the top's synthesis run beside it.
+start partitions mk -j 3 gds-slice gds-lookup synth-top THREADS=$threads THREADS_mdf_lookup=6
+wait_steps
+
+start flow-top mk gds-top THREADS=$((threads + 2))
+start signoff-slice run_signoff mdf_slice 3
+start signoff-lookup run_signoff mdf_lookup 3
+wait_steps
 
 # ----------------------------------------------------------------------------
-# Sign-off runs
+# The top's sign-off run, hand-off views and own checks
 # ----------------------------------------------------------------------------
-for level in slice lookup top; do
-  step signoff-$level make --no-print-directory signoff-$level THREADS=$threads
-  grep -h '^SIGNOFF' build/signoff_all/signoff-$level.log
-done
 
-# ----------------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------------
-step scan-sim make --no-print-directory scan-sim-all STAGE=6_final
-step xsim make --no-print-directory xsim
-step xsim-inject make --no-print-directory xsim-inject
-step check-vt make --no-print-directory check-vt
-step check-channels make --no-print-directory check-channels
-step check-clock-tree make --no-print-directory check-clock-tree
-step check-flat-timing make --no-print-directory check-flat-timing
-step checks-negative make --no-print-directory -k checks-negative
+start signoff-top run_signoff mdf_top $threads
+start handoff mk handoff HANDOFF_FLOW= HANDOFF_THREADS=2
+start own-checks mk -k scan-sim-all xsim xsim-inject check-vt check-channels check-clock-tree \
+  check-flat-timing check-view-trust check-port-budget STAGE=6_final
+wait_steps
+
+start checks-negative mk -k checks-negative
+wait_steps
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -51,7 +51,7 @@ proc detach_sram_clocks {} {
 # Delay buffers are then added ahead of the pin until it arrives within half a
 # buffer of the flops' mean arrival, since a leaf of the root tree lies a
 # clock gate and a gated subtree ahead of most flops.
-proc attach_sram_clocks {detached delay_cell} {
+proc attach_sram_clocks {detached delay_cell drive_cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -65,35 +65,51 @@ proc attach_sram_clocks {detached delay_cell} {
         set iterm [$inst findITerm clk]
         lassign [sram_pin_location $iterm] pin_x pin_y
 
-        # The nearest net whose driver arrives before the target wins, so
+        # The nearest net whose driver arrives 40 ps before the target wins, so
         # that delay buffers can make up the rest. Late leaves are taken only
         # when no early one exists.
         set best ""
         set best_score 0
         foreach net [ungated_leaf_nets $root_name] {
             set driver [$net getFirstOutput]
+            # A delay buffer ahead of a clock gate is sized for that one pin.
+            # With an SRAM's long wire on it as well, the clear gate's bank came
+            # 80 ps after every other register once routed.
+            if {![string match clkbuf_* [[$driver getInst] getName]]} continue
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
             set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set late [expr {[late_arrival $driver_pin] > $target - 5.0}]
+            set late [expr {[late_arrival $driver_pin] > $target - 40.0}]
             set score [expr {$distance + 1000.0 * $late}]
             if {$best eq "" || $score < $best_score} {
                 set best $net
                 set best_score $score
             }
         }
+        if {$best eq ""} {
+            utl::error FLW 57 "No tree leaf can clock $inst_name."
+        }
         $iterm connect $best
         estimate_parasitics -placement
         set pin [get_pins $inst_name/clk]
+        set name [string map {\\ "" / _ . _ \[ _ \] _} $inst_name]
+
+        # The leaf's driver stands among the flops, often 50 um or more from
+        # the macro's pin, so a buffer of the SRAM's own, beside that driver,
+        # takes the long wire off the leaf net and its flops.
+        lassign [[[$best getFirstOutput] getInst] getLocation] driver_x driver_y
+        insert_buffer -buffer_cell $drive_cell -net [$best getName] -load_pins [list $pin] \
+            -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+            -buffer_name ${name}_clock_drive -net_name ${name}_clock_drive
         set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
 
         set stage 0
         while {$target - [late_arrival $pin] > 0.5 * [delay_cell_step $delay_cell]} {
             # The escapes of the instance name go too, because the SPEF reader
             # rejects an escaped underscore.
-            set name [string map {\\ "" / _ . _ \[ _ \] _} $inst_name]_clock_delay_$stage
+            set delay_name ${name}_clock_delay_$stage
             insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
-                -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
+                -load_pins [list $pin] -location $location -buffer_name $delay_name -net_name $delay_name
             incr stage
         }
         utl::info FLW 51 [format "%s clock on %s, %d delay buffers, arrival %.1f ps." \
@@ -332,8 +348,11 @@ proc delay_branch {pin sinks target cell} {
     set step [delay_cell_step $cell]
     set stage 0
     set arrival [mean_late_arrival $sinks]
+    # The escapes and separators of a hierarchical name go, because the SPEF
+    # reader finds no instance under such a name.
+    set base [string map {\\ "" / _ . _ \[ _ \] _} [$inst getName]]
     while {$target - $arrival > 0.5 * $step && $stage < 16} {
-        set name [$inst getName]_delay_$stage
+        set name ${base}_delay_$stage
         insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
             -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
         set next [mean_late_arrival $sinks]

@@ -438,4 +438,37 @@ proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
         }
     }
     utl::info FLW 42 "Scan chains threaded again through $group_hops clock groups."
+    remove_dead_buffers
+}
+
+# Buffers left without a load, such as the repair chain that led to a port's
+# old chain end. Only the cells go, because a net can also belong to the
+# module hierarchy, whose removal leaves the timer a dangling pin.
+proc remove_dead_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL"} {
+                if {[llength [$net getBTerms]] > 0} continue
+                set loaded 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set loaded 1
+                        break
+                    }
+                }
+                if {$loaded} continue
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    utl::info FLW 43 "Removed $removed buffers without a load."
 }

@@ -12,10 +12,11 @@ set cts_cluster_size     12
 set cts_cluster_diameter 25
 set cts_delay_buffer     BUFx4_ASAP7_75t_L
 
-# Hold is repaired 5 ps past zero, because flat timing reads hold inside a
-# partition a few ps worse than the partition alone.
+# Hold is repaired 10 ps past zero. Flat timing read the lookup's hold at FF
+# 1.7 ps worse than the lookup alone (-0.9 against +0.84 ps, flat-02), and
+# sign-off's extraction read it 4 ps under the flow's 5 ps margin.
 set cts_setup_margin     0
-set cts_hold_margin      5
+set cts_hold_margin      10
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the net
@@ -53,6 +54,6 @@ balance_clock_branches [flop_arrival_quantile 0.9] $cts_delay_buffer
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-attach_sram_clocks $detached_srams $cts_delay_buffer
+attach_sram_clocks $detached_srams $cts_delay_buffer $cts_root_buffer
 repair_clock_nets
 detailed_placement

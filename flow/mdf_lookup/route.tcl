@@ -16,7 +16,7 @@ set route_extra_adjustments {}
 # ------------------------------------------------------------------------------
 
 set route_setup_margin 0
-set route_hold_margin  5
+set route_hold_margin  10
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -53,6 +53,6 @@ balance_clock_branches [flop_arrival_quantile 0.9] $cts_delay_buffer
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-attach_sram_clocks $detached_srams $cts_delay_buffer
+attach_sram_clocks $detached_srams $cts_delay_buffer $cts_root_buffer
 repair_clock_nets
 detailed_placement

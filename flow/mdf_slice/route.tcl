@@ -17,8 +17,11 @@ set route_extra_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 # Repair
 # ------------------------------------------------------------------------------
 
+# Hold is repaired 10 ps past zero at global route, because extraction after
+# detailed routing read the slice's hold 6.4 ps worse than the global route's
+# estimate (slice-route-11).
 set route_setup_margin 0
-set route_hold_margin  5
+set route_hold_margin  10
 
 # ------------------------------------------------------------------------------
 # Fill

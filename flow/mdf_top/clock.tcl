@@ -8,7 +8,6 @@
 
 set cts_trunk_buffer     BUFx16f_ASAP7_75t_L
 set cts_port_buffer      BUFx8_ASAP7_75t_L
-set cts_branch_step      80.0
 set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size     20
@@ -45,8 +44,10 @@ set spine_y   [expr {($south_y2 + $north_y1) / 2.0}]
 # Sinks by region
 # ------------------------------------------------------------------------------
 
-# Top sinks west of the west slice column (the west strip and the regions
+# Top sinks west of the lookup's east edge (the west strip and the regions
 # above and below the lookup) hang on the west branch, the rest on the spine.
+# The reset synchronizer in the lookup's east channel is a spine sink, since a
+# leaf of the west branch would reach it on a long wire.
 set partition_pins {}
 set west_sinks {}
 set spine_sinks {}
@@ -58,7 +59,7 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
         continue
     }
     lassign [$inst getLocation] x y
-    if {$x < $west_x1 * $dbu} {
+    if {$x < $lookup_x2 * $dbu} {
         lappend west_sinks $pin
     } else {
         lappend spine_sinks $pin
@@ -112,36 +113,20 @@ foreach pin $partition_pins {
 set spine_root [clock_buffer clock_spine $cts_root_buffer $tap $spine_sinks $channel_x $spine_y]
 
 # ------------------------------------------------------------------------------
-# West branch beside the lookup
+# West branch over the lookup
 # ------------------------------------------------------------------------------
 
-# The branch runs west in the spine to the channel east of the lookup, south
-# in that channel, west through the region south of the lookup, and north in
-# the strip to its middle, with a buffer every cts_branch_step.
+# The branch runs west along the spine row and crosses the lookup on M8,
+# which the partition leaves free, with buffers only where rows are free:
+# midway to the lookup, in the lookup's east channel and in the west strip.
+# Around the lookup it was 376 um of wire and five buffers, and its wire
+# delay, which does not scale with the cells between SS and FF, set the
+# spine's and the partitions' delay chains against it.
 set lookup_channel_x [expr {($lookup_x2 + $west_x1) / 2.0}]
-set south_region_y   [expr {($core_y1 + $lookup_y1) / 2.0}]
 set strip_x          [expr {$lookup_x1 / 2.0}]
-set route [list $channel_x $spine_y $lookup_channel_x $spine_y \
-                $lookup_channel_x $south_region_y $strip_x $south_region_y \
-                $strip_x $spine_y]
-
-set points {}
-set carried 0.0
-set legs {}
-for {set index 0} {$index + 3 < [llength $route]} {incr index 2} {
-    lappend legs {*}[lrange $route $index [expr {$index + 3}]]
-}
-foreach {x1 y1 x2 y2} $legs {
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set walked [expr {$cts_branch_step - $carried}]
-    while {$walked <= $length} {
-        set fraction [expr {$walked / $length}]
-        lappend points [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
-        set walked [expr {$walked + $cts_branch_step}]
-    }
-    set carried [expr {$length - ($walked - $cts_branch_step)}]
-}
-lappend points [list $strip_x $spine_y]
+set points [list [list [expr {($channel_x + $lookup_channel_x) / 2.0}] $spine_y] \
+                 [list $lookup_channel_x $spine_y] \
+                 [list $strip_x $spine_y]]
 
 set branch $tap
 set index 0
@@ -193,7 +178,7 @@ proc top_flops_in {region} {
     set pins {}
     foreach pin [flop_clock_pins] {
         lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set west [expr {$x < $::west_x1 * $::dbu}]
+        set west [expr {$x < $::lookup_x2 * $::dbu}]
         if {($region eq "west") == $west} {
             lappend pins $pin
         }
@@ -210,8 +195,8 @@ set west_mean [mean_late_arrival [top_flops_in west]]
 utl::info FLW 72 [format "Partition mean register arrival %.1f ps, west strip %.1f ps." \
     $partition_target $west_mean]
 
-# The west branch is the longest, so when its registers come later than the
-# partitions' the partition ports are delayed to meet them.
+# When the west strip's registers come later than the partitions', the
+# partition ports are delayed to meet them.
 set target [expr {max($partition_target, $west_mean)}]
 foreach pin $partition_pins {
     set instance [[[sta::sta_to_db_pin $pin] getInst] getName]

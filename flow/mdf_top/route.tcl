@@ -6,11 +6,12 @@
 # Layers
 # ------------------------------------------------------------------------------
 
-# Signals stop at M7, and M8 and M9 carry only the grid.
-set route_signal_layers     M2-M7
-# Clock nets keep to M6 and M7, which the tree's estimates assume, because
-# the west branch is too long for the resistance of the lower layers.
-set route_clock_layers      M6-M7
+# M8 carries the west branch of the clock and the west-east nets over the
+# lookup, which routes only up to M6. Placement and repair estimate those
+# nets as straight lines, which only M8 can follow there. M9 carries only
+# the grid.
+set route_signal_layers     M2-M8
+set route_clock_layers      M6-M8
 set route_layer_adjustment  0.25
 set route_extra_adjustments {}
 
@@ -19,7 +20,7 @@ set route_extra_adjustments {}
 # ------------------------------------------------------------------------------
 
 set route_setup_margin 0
-set route_hold_margin  8
+set route_hold_margin  12
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -41,9 +41,9 @@ set pdn_m6_pitch  5.4
 set pdn_m6_offset 0.513
 set pdn_m7_pitch  10.8
 set pdn_m7_offset 2.0
-set pdn_m8_pitch  25.0
+set pdn_m8_pitch  12.5
 set pdn_m8_offset 5.0
-set pdn_m9_pitch  25.0
+set pdn_m9_pitch  8.0
 set pdn_m9_offset 5.0
 set pdn_v6_cut_pitch 0.078
 set pdn_v8_cut_pitch 0.114

@@ -1,0 +1,199 @@
+# ==============================================================================
+# eco.tcl : repair on extracted parasitics of the routed database
+# ==============================================================================
+
+set session_db      $::env(FLOW_BUILD)/5_route.odb
+set session_corners {SS FF}
+source $::env(FLOW_DIR)/lib/session.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/corners.tcl
+source $flow_dir/$::env(FLOW_LEVEL)/route.tcl
+set ::clock_tree_built 1
+source $flow_dir/lib/constraints.tcl
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_extra_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$level_kind eq "top"} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+proc eco_extract {file_name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $file_name
+    foreach corner $::session_corners {
+        read_spef -corner $corner $file_name
+    }
+}
+
+# Slew misses at the slow corner and hold misses at either corner
+proc eco_misses {} {
+    set slew_pins [sta::max_slew_violation_count]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    return [list $slew_pins $setup $hold]
+}
+
+eco_extract $build/reports/eco_before.spef
+report_corners $build/reports/eco_before_corners.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_electrical.txt
+lassign [eco_misses] slew_pins setup_wns hold_wns
+utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
+    $slew_pins $setup_wns $hold_wns]
+
+# ------------------------------------------------------------------------------
+# Repairs
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Nets and cell places before the repairs, to find what the router must redo
+proc eco_snapshot {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $places $nets]
+}
+
+# A routed database with a miss is repaired with slew 10% inside the limit and
+# hold to the level's route margin, because sign-off extracts again with its
+# own rules. One without a miss is kept, since the repair routes it again.
+set eco_slew_margin 10
+set eco_hold_margin $route_hold_margin
+
+if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0} {
+    utl::info FLW 81 "No repair is needed; the routed database is kept."
+    write_db $build/5_eco.odb
+    set report_stage eco
+    source $flow_dir/lib/report.tcl
+    return
+}
+
+lassign [eco_snapshot] places_before nets_before
+remove_fillers
+global_route -start_incremental
+
+# Unchanged cells stay where they are, and only new or resized cells move.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+# repair_timing can leave a few endpoints short of the margin (RSZ-0064).
+# Each of those gets delay cells of its own at the pin, while setup allows.
+set hold_cell [lindex $hold_delay_cells end]
+set added 0
+# The path ends go stale once a cell is inserted, so the pins are named first.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+        -group_path_count 200 -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [$path_end pin]]
+}
+foreach pin_name [lsort -unique $hold_pins] {
+    set pin [get_pins $pin_name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $eco_hold_margin || $setup < 50.0} break
+        set name eco_hold_$added
+        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
+        incr added
+    }
+    utl::info FLW 86 [format "%s: hold %.1f ps, setup %.1f ps after %d delay cells." $pin_name \
+        [get_property $pin slack_min] [get_property $pin slack_max] $stage]
+}
+set_dont_use $hold_delay_cells
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+
+# New and resized cells are legalized with the rest held in place.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $places_before $name] \
+            || [lindex [dict get $places_before $name] 1] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# The router's own ECO mode, on the routed wires of the unchanged nets, broke
+# the connectivity of 614 nets and stopped with a crash on the slice. Every
+# signal and clock net is therefore routed again from its guides, which the
+# incremental global route keeps for the unchanged nets.
+lassign [eco_snapshot] places_after nets_after
+set changed 0
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        incr changed
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 82 "ECO: $changed cells new, moved or resized, $rerouted nets to route again."
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Fill and detailed route
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log \
+    -drc_report_iter_step 1 -verbose 1
+
+set drc_file [open $build/reports/eco_drc.rpt]
+set drc_markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+utl::info FLW 83 "ECO detailed route: $drc_markers violations."
+if {$drc_markers > 0} {
+    utl::error FLW 84 "The ECO's detailed route left $drc_markers violations."
+}
+
+write_db $build/5_eco.odb
+
+# As at the end of the route stage, nothing follows the detailed route in this
+# session, and the figures after the ECO come from the final stage.
+file delete $build/reports/eco_before.spef
