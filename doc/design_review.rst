@@ -174,3 +174,39 @@ The faults are listed below.
      - ``drops``, with a nickname moved between ways, no copy from the
        descriptors between the two writes and their count read from drop
        counter 3
+
+2 Changes after layout
+======================
+
+One change to the plan came from the routed top, and its row is listed below
+in the same form. It moves the clock branch to the west strip and the longest
+west-east nets of the top from the regions beside the lookup to M8 above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The clock branch to the west strip ran round the lookup through the
+       region south of it, 376 um of wire and five buffers, and the strip's
+       registers came at 496 ps against the partitions' 405 ps mean. The
+       spine's registers and the partition ports were held back by chains of
+       up to seven BUFx4 cells to meet them. Wire and cells scale apart
+       between SS and FF, so at SS the spine launched late into the strip's
+       response clock gate (setup -24.3 ps), and a scan hop from the
+       strip into the spine missed hold (-13.0 ps at SS, run top-route-02).
+     - high
+     - The lookup routes only up to M6, so the branch runs straight west
+       along the spine row and crosses it on M8, 220 um with buffers midway,
+       in the lookup's east channel and in the strip. The strip's registers
+       then come at 390 ps, before the partitions' mean, and every branch of
+       the top is held back by one to three BUFx4 cells only. The top's
+       signals may use M8 too, so that nets between the strip and the spine
+       follow the straight lines that placement estimates.
+     - Runs top-cts-02 and top-route-03, sign-off of the top
+

@@ -278,10 +278,11 @@ the ports do during reset and table clearing.
 ==========
 
 ``clk`` is the only clock, and the block has no clock-domain crossing. Its pin
-is on the south edge at the channel between the two slice columns. A trunk
-runs north in that channel to the spine, branches along the spine to the five
-partition clock ports and the stations, and reaches the west strip through the
-top region south of the lookup.
+is on the south edge at the channel between the two slice columns. A trunk of
+three BUFx16f cells runs north in that channel to a tap in the middle of the
+spine. From the tap, one buffer drives each partition clock port, one drives
+the spine's own registers, and a branch runs west along the spine row to the
+west strip.
 
 The insertion delay is shared between the levels as below. The limits are the
 specification's.
@@ -295,30 +296,28 @@ Block pin to the registers and SRAM clock pins     about 450 ps  595 ps
 Skew over both levels                              balanced      100 ps
 =================================================  ============  ======
 
-The plan keeps 145 ps of the block limit and 100 ps of the partition limit in
-hand. The registers of the top level, those of the west strip included, are
-balanced to the mean arrival of the partitions, about 450 ps. SRAM clock pins
-are sinks of the register tree and are balanced with it, with no separate
-macro tree.
+The registers of the top level are balanced to the mean register arrival of
+the partitions, which is the port arrival plus the partition's own latency
+read from its slow timing view. SRAM clock pins are sinks of the register tree
+and are balanced with it, with no separate macro tree. Each SRAM has a buffer
+of its own beside the tree leaf that it hangs on, so that its long wire loads
+neither the leaf nor the leaf's registers.
 
-The branch to the west strip leaves the trunk in the spine, turns south in the
-channel beside the lookup and runs west through the region south of it, about
-400 um from the clock pin in all. At about 0.6 ps per um, the rate of the
-300 ps estimated for a 490 um branch in BonettePass-MDF design review, row F9,
-this is about 250 ps. That is well below the 450 ps to which the strip is
-balanced. The return nets of the credit loop also
-use the regions beside the lookup, and no top-level net crosses it.
+The lookup routes only up to M6, so the west branch crosses it on M8, 220 um
+from the tap to the strip, with buffers midway, in the lookup's east channel
+and in the strip. Without buffers over the lookup the branch is still short,
+because M8 has about 8 ohm per um, and 115 um of it add less than 10 ps. The
+strip's registers then arrive at about 390 ps at SS with the tree's estimate,
+before the partitions' mean of about 405 ps (run top-cts-02).
 
-The first trees of the top (run top-cts-01) did not bear out that estimate.
-The branch came to about 0.55 ps per um with the clock wires on M5, and the
-gated trees below the strip's clock gates, whose registers spread along the
-strip's full height, add about 180 ps. The top's clock nets are therefore
-estimated and routed on M6 and M7 only, and the branch ends in the middle of
-the strip. The strip's registers still come later than the partitions', so
-the common target is the later of the partitions' mean register arrival and
-the strip's, and the partition clock ports are delayed to it. The target came
-to about 490 ps at SS, which keeps about 40 ps of the 595 ps limit in hand at
-the latest top register.
+Every branch of the top therefore reaches the common target with one to
+three BUFx4 cells ahead of its root, and no branch is dominated by wire. The
+partitions' own trees are buffer trees of the same kind. Cell delay scales
+alike on every branch between SS and FF, so the balance set at SS holds at FF
+to within the spread of the cells. An earlier branch round the lookup, 376 um
+of wire and five buffers, came at 496 ps, and the chains that held the other
+branches back to it broke setup at SS and hold on a scan hop (design review
+row L1, run top-route-02).
 
 8 Port and partition budgets
 ============================
@@ -421,9 +420,14 @@ constraints notes.
 ===================
 
 Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins on
-M6. The top level adds straps on M7, M8 and M9 and joins each partition from M7
-through a macro grid. It is fed at points on its M9 straps that model the
-chip's bump array on a 50 um pitch.
+M6. The top level adds straps on M7 every 10.8 um, M8 every 12.5 um and M9
+every 8 um, and joins each partition from M7 through a macro grid. It is fed
+from the chip's bump array on a 50 um pitch, centred on the die, with 35 bumps
+on each rail. Each bump is a 16 um pad that lands on every M9 strap of its
+rail beneath it, so a bump feeds two straps at points 2 um apart along each.
+The pad size is an assumption that chip integration must confirm. With one
+point a bump on M9 straps every 25 um, the thin M9 next to each point carried
+most of the drop, 2.81% on VDD and 3.33% on VSS (run top-route-02).
 
 Because the drops of the two levels add, the specification's static limit of
 3% per rail is shared out. Each partition is allowed 1% from its M6 supply
@@ -636,8 +640,12 @@ The layers of each level are listed below.
 Level       Signal layers  Power
 ==========  =============  =====================================================
 Partitions  M1 to M6       M1 and M2 rails, M5 and M6 straps, supply pins on M6
-Top         M1 to M7       M7 straps to the partitions, M8 and M9 for power only
+Top         M1 to M8       M7 straps to the partitions, M8 and M9 straps
 ==========  =============  =====================================================
+
+The top's signals and clock may use M8, which crosses the lookup where the
+partition leaves it free. M8 carries straps every 12.5 um and keeps about 70%
+of its tracks for signals.
 
 SLVT cells are at most 28% of the cells. The limit is counted over the placed
 design and is also held at each level, to keep the levels independent.

@@ -30,3 +30,7 @@ slice-route-10,mdf_slice,6_final and GDS; whole sign-off run (FAIL on port skew 
 top-route-01,mdf_top,6_final and GDS; sign-off stopped after equivalence failed on resp_data[28],-41.2,-52.7,-13.3,0,0,955.6,6044,3.1,671ccca
 top-route-02,mdf_top,6_final and GDS; whole sign-off run,-24.3,-50.9,-13.0,0,0,958.5,6060,3.1,23969e3
 flat-02,all levels,flat timing and clock tree over both levels (fail: top setup and hold; skew 135.5 ps),-24.3,,-13.0,,,,,,23969e3
+slice-cts-11,mdf_slice,4_cts in a trial build (SRAMs on their own clock buffers),2.7,0.0,5.0,,,,18912,,70a9b3d
+slice-route-11,mdf_slice,5_route in a trial build; ECO stage stopped in its first form (crash) and run again,1.3,0.0,5.0,0,0,,18412,,70a9b3d
+top-cts-02,mdf_top,4_cts in a trial build (west branch over the lookup on M8),9.4,0.0,15.0,,,,5498,,70a9b3d
+top-route-03,mdf_top,5_route in a trial build; 0 violations; session stopped after write_db (Tcl error),31.5,0.0,-13.1,0,0,,5506,,70a9b3d
