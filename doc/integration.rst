@@ -11,66 +11,164 @@ BonettePass-MDF integration notes
 =======
 
 BonettePass-MDF is delivered as one hardened block, ``mdf_top``, which contains
-the lookup partition and four egress slices. The chip places two of them, one
-for each ingress pipeline. Each block takes descriptors from its ingress parser
-on the west edge and sends copies to the queue manager on the east edge. The
-design is given in BonettePass-MDF specification, and the ports, formats and
-ordering rules in BonettePass-MDF interface.
+the lookup partition ``mdf_lookup`` once and the egress slice partition
+``mdf_slice`` four times (``u_slice0`` to ``u_slice3``). The chip places two
+blocks, one for each ingress pipeline. Each block takes descriptors from its
+ingress parser on the west edge and sends copies to the queue manager on the
+east edge. The design is given in BonettePass-MDF specification, and the
+ports, formats and ordering rules in BonettePass-MDF interface.
+
+The outline and the partition placement of run top-route-02 are listed below,
+in um from the lower left corner of the block.
+
+============  ==========  ===========  ================  ================
+Instance      Cell        Orientation  Lower left        Upper right
+============  ==========  ===========  ================  ================
+Block         mdf_top     R0           (0.00, 0.00)      (343.44, 228.96)
+``u_lookup``  mdf_lookup  R0           (32.83, 70.90)    (125.66, 157.30)
+``u_slice0``  mdf_slice   R0           (137.62, 126.10)  (230.55, 227.62)
+``u_slice1``  mdf_slice   R0           (242.54, 126.10)  (335.48, 227.62)
+``u_slice2``  mdf_slice   MX           (137.62, 0.55)    (230.55, 102.07)
+``u_slice3``  mdf_slice   MX           (242.54, 0.55)    (335.48, 102.07)
+============  ==========  ===========  ================  ================
+
+The spine runs between the slice rows from y = 102.07 um to 126.10 um.
 
 2 Pins
 ======
 
-The pins are grouped by edge as listed below. Their functions are given in
+2.1 Block pins
+--------------
+
+The block pins are grouped by edge as listed below, with their layer and their
+span along the edge as placed in run top-route-02. Their functions are given in
 BonettePass-MDF interface, section 2.1, and their external delays in
 BonettePass-MDF specification, section 8.1.
 
-=====  ======================================================================================  ======================
-Edge   Pins                                                                                    Neighbour
-=====  ======================================================================================  ======================
-West   ``desc_valid``, ``desc_ready``, ``desc_data[255:0]``                                    Ingress parser
-West   ``resp_valid``, ``resp_ready``, ``resp_data[63:0]``                                     Ingress pipeline
-East   ``copy_valid[3:0]``, ``copy_data[511:0]``, ``copy_credit[3:0]``, ``copy_link_up[3:0]``  Queue manager
-South  ``clk``                                                                                 Clock spine tap
-North  ``rst_n``, ``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``                           Reset and test control
-=====  ======================================================================================  ======================
+=====  =================================================================  =====  ================  ======================
+Edge   Pins                                                               Layer  Span              Neighbour
+=====  =================================================================  =====  ================  ======================
+West   ``desc_valid``, ``desc_ready``, ``desc_data[255:0]``               M4     y 161.8 to 186.4  Ingress parser
+West   ``resp_valid``, ``resp_ready``, ``resp_data[63:0]``                M4     y 96.8 to 103.0   Ingress pipeline
+East   Link 1: ``copy_valid[1]``, ``copy_data[255:128]`` and its credit   M4     y 128.1 to 140.6  Queue manager
+East   Link 0: ``copy_valid[0]``, ``copy_data[127:0]`` and its credit     M4     y 114.1 to 126.5  Queue manager
+East   Link 2: ``copy_valid[2]``, ``copy_data[383:256]`` and its credit   M4     y 100.1 to 112.6  Queue manager
+East   Link 3: ``copy_valid[3]``, ``copy_data[511:384]`` and its credit   M4     y 86.1 to 98.6    Queue manager
+South  ``clk``                                                            M5     x 235.6           Clock spine tap
+North  ``rst_n``, ``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``      M5     x 78.9 to 125.6   Reset and test control
+=====  =================================================================  =====  ================  ======================
 
-The clock pin sits at the channel between the two slice columns, and the
-descriptor and response pins face the west strip that registers them.
+Each link k also carries ``copy_credit[k]`` and ``copy_link_up[k]`` in its
+own span. The clock pin sits at the channel between the two slice columns,
+and the descriptor and response pins face the west strip that registers them.
+The supply pins are the M9 straps of section 6.
+
+2.2 Partition pins
+------------------
+
+The partition pins are placed by the floorplan scripts of each level
+(``flow/mdf_slice/floorplan.tcl``, ``flow/mdf_lookup/floorplan.tcl``). They
+are listed below as they stand in the partitions' own frame, before the
+instance orientation, in runs slice-route-10 and lookup-route-10. The
+functions are given in BonettePass-MDF interface, section 9.
+
+==========  =====  =======================================================================  =====  ==============
+Partition   Edge   Pins                                                                     Layer  Span
+==========  =====  =======================================================================  =====  ==============
+mdf_slice   South  ``rd_valid``, ``rd_data[63:0]``, ``init_done``, ``queue_free[1:0]``      M5     x 7.7 to 14.1
+mdf_slice   South  ``rst_n``, ``scan_en``, ``slice_id[1:0]``                                M5     x 33.1 to 33.4
+mdf_slice   South  ``clk``                                                                  M5     x 45.6
+mdf_slice   South  ``slot_valid``, ``slot_data[91:0]``                                      M5     x 50.7 to 59.5
+mdf_slice   South  ``scan_in[7:0]``, ``scan_out[7:0]``, a pair for each chain               M5     x 4.0 to 85.5
+mdf_slice   East   ``copy_valid``, ``copy_data[127:0]``, ``copy_credit``, ``copy_link_up``  M4     y 0.6 to 13.1
+mdf_lookup  West   ``req_valid``, ``req_data[184:0]``                                       M4     y 25.8 to 43.6
+mdf_lookup  West   ``rst_n``, ``init_done``                                                 M4     y 4.1 to 4.2
+mdf_lookup  East   ``rd_valid``, ``rd_data[63:0]``                                          M4     y 33.4 to 39.6
+mdf_lookup  East   ``clk``                                                                  M4     y 41.5
+mdf_lookup  East   ``res_valid``, ``res_data[91:0]``                                        M4     y 45.8 to 54.6
+mdf_lookup  North  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                         M5     x 46.0 to 49.4
+==========  =====  =======================================================================  =====  ==============
+
+The slice is 92.934 x 101.520 um and the lookup 92.826 x 86.400 um. The south
+slices are placed MX, so their south edge faces the spine like that of the
+north slices. Both partitions have their supply pins on M6 straps, and the
+slice abstract also lists its M1 and M2 rails.
 
 3 Clock
 =======
 
 ``clk`` must come from the spine tap that also feeds the ingress parser and the
-queue manager. The three are budgeted for matched latency. The insertion delay
-from the tap to the registers of the parser and of the queue manager must equal
-the block's mean register arrival, planned at about 450 ps from ``clk``
-(BonettePass-MDF specification, section 7). The external delays of the block
-pins count from that mean arrival, and any difference between it and a
-neighbour's latency is taken from the budget of the ports between them. The measured insertion and
-skew are in the README's targets table.
+queue manager. The three are budgeted for matched latency. The block's
+external delays count from the mean clock arrival at the top level's own
+registers, and the west-edge ports meet registers of the top level in the west
+strip. The east-edge ports are registered inside the slices, so their
+registers arrive at the slice port arrival plus the slice's own latency.
 
-The Liberty views are written from an SDC without a driving cell on ``clk``,
-so that no driver delay is counted into their arcs.
+The insertion delays at SS are listed below. Sign-off figures come from the
+sign-off extraction, and flat figures from the flow's SPEF with the routed
+partitions. The two extractions differ on the top's tree, which is why the
+flat range of the top registers starts above the sign-off mean.
 
-4 Reset
-=======
+===============================================  =================  ==============
+Figure                                           Value              Run
+===============================================  =================  ==============
+Top registers, mean arrival from ``clk``         462.2 ps           top-route-02
+Top port registers, farthest from that mean      20.4 ps            top-route-02
+Top registers, earliest to latest (flat)         477.1 to 541.2 ps  flat-02
+Slice clock ports                                224.4 to 236.5 ps  flat-02
+Slice registers, mean from the slice port        231.0 ps           slice-route-10
+Slice port registers, farthest from that mean    72.8 ps            slice-route-10
+Lookup clock port                                300.7 ps           flat-02
+Latest sink over both levels                     575.9 ps           flat-02
+Skew over both levels                            135.5 ps           flat-02
+===============================================  =================  ==============
+
+The insertion delay from the tap to the registers of the parser and of the
+queue manager must equal the block's insertion delay from the tap, which is the
+wire from the tap to ``clk`` plus the mean arrival of the top registers in the
+table. The east-edge registers arrive at about the same time, because the slice
+port arrival and the slice mean add up to about 455 to 468 ps. Any difference
+between the block's latency and a neighbour's is taken from the budget of the
+ports between them. The slice's farthest port register is the ``init_done``
+register, which faces the spine and not the queue manager. Only the slow corner
+was measured over both levels, so the match at FF must still be checked by the
+chip's own timing. The insertion delay is shared between the levels as
+BonettePass-MDF specification, section 7, describes, and the skew miss is
+listed in the sign-off pending list.
+
+4 Reset and link-up
+===================
 
 ``rst_n`` is active low and can be asserted and released at any time relative
 to ``clk``. It must be held low for at least 8 cycles with ``clk`` running,
-because the block synchronizes it and distributes it through registers. The
-derivation is in BonettePass-MDF specification, section 6.
+because the block synchronizes it in two flip-flops and distributes it through
+registers (BonettePass-MDF specification, section 6). Inside the block its path
+from the pin to the synchronizer is bounded by a maximum delay of one period,
+without a hold check.
 
-A reset clears the whole block and its tables. Shortly after the fall of
-``rst_n``, within the time that BonettePass-MDF interface, section 7, gives,
-``desc_ready``, ``resp_valid``, ``copy_valid`` and ``copy_link_up`` go low and
-``copy_credit`` is ignored. A descriptor or read in flight is lost, and no
-response is returned for it. Copies sent before
-``copy_link_up`` falls were sent against granted credits and are complete, but
-the remaining copies of a partly replicated descriptor are not sent. After the
-release the partitions clear their SRAMs, and the first descriptor is accepted
-within the time given in BonettePass-MDF interface, section 7. All tables must
-then be written again. The parser and the queue manager need not be reset with
-the block.
+A reset clears the whole block and its tables. Within the time that
+BonettePass-MDF interface, section 7, gives, ``desc_ready``, ``resp_valid``,
+``copy_valid`` and ``copy_link_up`` go low and ``copy_credit`` is ignored. A
+descriptor or read in flight is lost, and no response is returned for it.
+Copies sent before ``copy_link_up`` falls were sent against granted credits and
+are complete, but the remaining copies of a partly replicated descriptor are
+not sent. The parser and the queue manager need not be reset with the block.
+
+After the release the partitions clear their SRAMs. The first descriptor is
+accepted, and every ``copy_link_up`` is high, within the time that the same
+section gives. All tables must then be written again. The queue manager keeps
+the link-up rules of BonettePass-MDF interface, section 6.3:
+
+- It returns no credit on ``copy_credit[k]`` until it has sampled
+  ``copy_link_up[k]`` high.
+- It then grants each free buffer entry with one pulse of one cycle, and keeps
+  the number of granted and unspent credits within the limit of that section.
+- When ``copy_link_up[k]`` falls, it treats all credits of link k as void,
+  takes back the buffer entries they stood for, and waits for the next rise.
+
+The slice ignores credit pulses up to and including the cycle in which
+``copy_link_up[k]`` rises. A pulse in that window is ignored, and the entry
+that it stood for must be granted again after the rise.
 
 5 Handshakes
 ============
@@ -92,41 +190,62 @@ forwarding going while ``resp_ready`` is held low, no further configuration
 packet should be sent in that time. The rules are in BonettePass-MDF
 interface, section 8.1.
 
-5.2 Copy links and credits
---------------------------
+5.2 Copy links
+--------------
 
 A copy link has no ready signal. Link k sends a copy in each cycle in which
-``copy_valid[k]`` is high, and the queue manager must take it. The queue
-manager keeps the credit rules of BonettePass-MDF interface, section 6.3:
-
-- It returns no credit on ``copy_credit[k]`` until it has sampled
-  ``copy_link_up[k]`` high.
-- It then grants each free buffer entry with one pulse of one cycle, and keeps
-  the number of granted and unspent credits within the limit of that section.
-- When ``copy_link_up[k]`` falls, it treats all credits of link k as void,
-  takes back the buffer entries they stood for, and waits for the next rise.
-
-The slice ignores credit pulses up to and including the cycle in which
-``copy_link_up[k]`` rises. A pulse in that window is ignored, and the entry
-that it stood for is granted again after the rise.
+``copy_valid[k]`` is high, and the queue manager must take it. Each copy spends
+one link credit, so the queue manager receives no more copies than it has
+granted entries for.
 
 6 Power
 =======
 
-The block is fed on its M9 straps at points on a 50 um pitch in both
-directions, which model the chip's bump array. The chip's bumps must be placed
-on that pitch over the block. The static drop inside the block is held to 2%
-in the top level and 1% in each partition, which uses the 3% per rail that the
-specification allows. Drop in the chip's own supply path ahead of the bumps is
-outside this budget. The SRAM power figures are given in BonettePass-MDF
-specification, section 9, and are estimates from abstract models.
+The block is fed on its M9 straps from the chip's bump array, which is
+assumed to have a 50 um pitch on each rail, the VSS grid shifted by half a
+pitch from the VDD grid, and 16 um pads. The array is centred on the block, so
+each rail has 35 bumps, as listed below. Each pad lands on every M9 strap of
+its rail beneath it, and is modelled by feed points 2 um apart along those
+straps. The points are generated by ``scripts/bump_sources.tcl`` into
+``signoff/mdf_top.power.toml``.
+
+======  ======  ==============================  ===========  ======  ============
+Supply  Layer   First bump centre               Pitch        Bumps   Feed points
+======  ======  ==============================  ===========  ======  ============
+VDD     M9      (9.22, 1.98) um                 50 x 50 um   35      504
+VSS     M9      (34.22, 26.98) um               50 x 50 um   35      504
+======  ======  ==============================  ===========  ======  ============
+
+The chip's bumps must be placed on that grid over the block, and the pad size
+is an assumption that the chip's bump plan must confirm. The M9 straps are
+1.6 um wide on an 8 um pitch, so every pad covers two straps of its rail, on
+M8 straps of 1.6 um on a 12.5 um pitch. Each partition is joined from M7
+straps every 10.8 um to its M6 supply pins.
+
+Because the drops of the two levels add, the specification's static limit of
+3% per rail is shared out as 1% inside each partition and 2% in the top level
+(BonettePass-MDF specification, section 9). Drop in the chip's own supply path
+ahead of the bumps is outside this budget. The measured drops are listed
+below. They are estimates, because the SRAM power comes from abstract models.
+
+==========  ======  ================================  ==============
+Level       Share   Worst static drop                 Run
+==========  ======  ================================  ==============
+mdf_lookup  1%      0.79%                             lookup-route-10
+mdf_slice   1%      0.31%                             slice-route-10
+mdf_top     2%      2.81% (VDD), 3.33% (VSS)          top-route-02
+==========  ======  ================================  ==============
+
+The top's figure is read at the lookup's cells, so it contains the lookup's
+own drop. The miss is listed in the sign-off pending list.
 
 7 Scan
 ======
 
-The block has full scan with 48 chains, 8 for the top level and 8 for each of
-the five partition instances. They shift at 100 MHz with ``scan_en`` high. The
-chains are numbered at the pins as listed below.
+The block has full scan with 8 chains in each level. All 48 chains of the top
+level and the five partition instances come out at the block pins. They shift
+at 100 MHz with ``scan_en`` high. The chains are numbered at the pins as
+listed below.
 
 =================================  ======================
 ``scan_in`` and ``scan_out`` bits  Chains of
@@ -141,31 +260,115 @@ chains are numbered at the pins as listed below.
 
 The chains of each level are balanced to within 10% in length. ``scan_en`` must
 be low in functional operation, and it also opens every clock gate while it is
-high.
+high. The scan port delays of both modes are in the hand-off SDC
+(BonettePass-MDF timing constraints).
 
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below for the top level and for each of the
-two partitions from the routed databases, into ``build/handoff/LEVEL``.
+8.1 Views and corners
+---------------------
 
-=======  ======================================================================================
-View     Content
-=======  ======================================================================================
-GDS      Full layout of the level with its SRAM macros, and at the top level the partitions
-LEF      Abstract with the outline, the pins by edge and the supply pins (M6 in a partition, M9 at the top)
-Liberty  Timing model from the flow constraints without a driving cell, one file each for SS, FF and TT
-Netlist  Final Verilog netlist after scan insertion, the top level instantiating the partitions
-SPEF     Extracted parasitics of the level, one rule set for every corner
-SDC      Constraints of the block pins, one file for each mode (``func``, ``shift``)
-=======  ======================================================================================
+``make handoff`` builds every level to GDS and the partitions' views, and
+then gathers the views below into ``build/handoff/LEVEL`` (``HANDOFF_DIR``
+names another folder). ``make handoff HANDOFF_FLOW=`` gathers them from the
+databases as they stand, without running a stage of the flow. Each folder
+holds a generated ``manifest.txt`` with the view, corner, origin and SHA-256 of
+every file.
 
+=========  ===============================  ===========  ===========  ==================================
+View       File                             Levels       Corners      Make target
+=========  ===============================  ===========  ===========  ==================================
+GDS        ``LEVEL.gds``                    all          none         ``gds-slice gds-lookup gds-top``
+LEF        ``LEVEL.lef``                    partitions   none         ``views-slice views-lookup``
+Liberty    ``LEVEL_slow.lib``               partitions   SS           ``views-slice views-lookup``
+Liberty    ``LEVEL_fast.lib``               partitions   FF           ``views-slice views-lookup``
+Liberty    ``LEVEL_typical.lib``            partitions   TT           ``views-slice views-lookup``
+Netlist    ``LEVEL.v``                      all          none         ``final-slice final-lookup final-top``
+SPEF       ``LEVEL.spef``                   all          every one    ``final-slice final-lookup final-top``
+SDC        ``LEVEL.func.sdc``               all          every one    none (``constraints/``)
+SDC        ``LEVEL.shift.sdc``              all          every one    none (``constraints/``)
+=========  ===============================  ===========  ===========  ==================================
+
+The corners are those of the kit's cell Liberty, listed below.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+FF      0.77 V   0 C
+TT      0.70 V   25 C
+======  =======  ===========
+
+Each Liberty view is written by ``write_timing_model`` in a session with that
+corner alone, from an SDC without a driving cell on the inputs, so that no
+driver delay is counted into its arcs. A partition's LEF and Liberty are
+written from the database that the flow names for it, and the origin column
+of the manifest gives the stage that wrote each file. In the build of runs
+slice-route-10 and top-route-02 the lookup's views came from its routed
+database with its extracted SPEF, and the slice's from its clock-tree database
+with parasitics estimated from placement. The top level was built against
+those views, and the routed slice reaches a later clock arrival than they
+state (run slice-route-10). The Liberty views list ``VDD`` and ``VSS`` as
+plain input pins, and the netlists carry no supply connections.
+
+The kit has one extraction rule set, so each level has one SPEF, and it serves
+at every corner. It does not model the RC extremes of a slow or fast corner.
 For flat timing, the netlist of each level is read and linked at the top, and
-the SPEF of a partition is read with the path of each of its instances. The
-SRAM timing in these views rests on the typical-only fakeram models, derated
-by 10%, and is an estimate.
+the SPEF of a partition is read with the path of each of its instances.
+
+The GDS of every level holds the fakeram cells empty, because the kit ships no
+layout for them. A chip GDS must fill those cells from the memory layouts.
+No LEF or Liberty of ``mdf_top`` is part of this hand-off, because the flow
+writes abstract and timing views of the partitions only.
+
+8.2 Read-back
+-------------
+
+``make handoff`` ends by reading every view back with
+``scripts/handoff_check.sh``, which also runs alone as ``make handoff-check``.
+It prints one PASS or FAIL line for each view and a count, and exits non-zero
+on any failure. A view whose reader cannot run, crashes or runs past its time
+limit fails. The checks are listed below.
+
+=========  ============================================================================
+View       Check
+=========  ============================================================================
+Manifest   Every file listed is present and matches its SHA-256
+LEF        Reads in OpenROAD with the kit's technology LEF, one BLOCK macro named after
+           the level, a ``clk`` pin, and ``VDD`` and ``VSS`` on M6
+Liberty    Reads in OpenROAD with no warning, holds the level's cell with clock pin
+           ``clk``, has the kit's operating point for its corner and the LEF's pins
+Netlist    Links in OpenROAD against the kit's cells and SRAM views, and at the top
+           against the partitions' hand-off LEF and SS Liberty, with every reference
+           resolved and every cell with signal pins timed
+SPEF       Reads on the linked netlist with no warning, and annotates every driver whose
+           net reaches another pin
+SDC        Each mode reads on the linked netlist, in a session of its own, with no error
+           and no warning
+GDS        Opens in KLayout with the level as its only top cell, with the SRAM or
+           partition instances that the netlist has, and no empty cell but the fakeram
+=========  ============================================================================
+
+8.3 Estimates
+-------------
+
+The fakeram SRAM models have a typical view only, so the figures below are
+estimates.
+
+- Every SRAM arc in the Liberty views and in flat timing, which uses the
+  typical model derated by 10% at every corner (BonettePass-MDF timing
+  constraints, section 2).
+- The power of each level and the static IR drops of section 6, which count
+  the SRAM power of BonettePass-MDF specification, section 9.
+- Every setup and hold figure of a path that starts or ends at an SRAM.
+
+Views written from a clock-tree database, as the slice's were in the build of
+run top-route-02, are also estimates for the clock and the port paths,
+because they rest on parasitics estimated from placement.
 
 9 Sign-off state
 ================
 
-The sign-off state is given in the README.
+The block is not signed off. The sign-off state and every known miss are
+given in the README and the sign-off pending list.
