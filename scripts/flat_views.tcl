@@ -35,6 +35,23 @@ source $kit_dir/setRC.tcl
 
 write_verilog $out/$level.v
 
-# A placed level has no wires, so its parasitics are estimated from placement.
-estimate_parasitics -placement -spef_file $out/$level.spef
+# A routed level is extracted as the flow's final stage does it. A placed
+# level has no wires, so its parasitics are estimated from placement, with
+# the clock on its tree layer. Estimated with the platform's clock wire, a
+# routed top read 381 ps of skew against 135.5 ps extracted (flat-02).
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/$level.spef
+} else {
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement -spef_file $out/$level.spef
+}
 puts "PASS flat_views $level"
