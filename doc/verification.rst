@@ -262,4 +262,24 @@ Scan shift simulation          SE of the middle flop of slice chain 2 disconnect
 The cases were first run on placed databases (``PLACED=1``). There the
 clock-tree case fails, because the placed top has no tree and its unbroken
 copy already misses every clock-tree limit, so a planted fault cannot be told
-apart. Their results on the routed databases are given in the README.
+apart. On the routed databases of flat-02 it failed as well, because its
+unbroken top was estimated from placement with the
+platform's clock wire (381 ps of skew). The case now extracts a routed top.
+Their results on the routed databases are given in the README.
+
+Three further checks compare figures rather than judge a limit of their own,
+and have no planted-fault case in ``make checks-negative``. Each was seen to
+fail on bad inputs instead, as listed below.
+
+=====================  ===================================================  ============================================================
+Check                  What it measures                                      Bad inputs seen to fail
+=====================  ===================================================  ============================================================
+``check-port-budget``  Top share and time left inside of each port group     A missing netlist, a port group that matches no port, a
+                       over every instance, against the budgets              partition figure from other inputs, a link budget of 700 ps
+                                                                             on the routed slice of flat-02 (inside -3.5 ps)
+``check-view-trust``   The top's slack on the partitions' Liberty views      A missing SPEF, an unparsed line, flat figures of another
+                       beside the flat slack of the same port groups         corner or from changed inputs
+``handoff-check``      Every hand-off view read back in its tool             A truncated Liberty view, an SDC that names a missing port,
+                                                                             a time-out, a missing tool
+=====================  ===================================================  ============================================================
+

@@ -18,6 +18,33 @@ set cts_setup_margin     0
 set cts_hold_margin      15
 
 # ------------------------------------------------------------------------------
+# Unloaded buffers after the chains are threaded again
+# ------------------------------------------------------------------------------
+
+# The top keeps its module hierarchy, and removing an unloaded buffer from it
+# left the timer a dangling pin, so repair_design stopped with signal 11. The
+# top's unloaded buffers therefore stay, and are only counted.
+proc remove_dead_buffers {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set loaded 1
+                break
+            }
+        }
+        if {!$loaded} {
+            incr kept
+        }
+    }
+    utl::warn FLW 44 "Kept $kept buffers without a load in the top."
+}
+
+# ------------------------------------------------------------------------------
 # Partitions and pins
 # ------------------------------------------------------------------------------
 
