@@ -80,8 +80,12 @@ set eco_slew_margin 10
 set eco_hold_margin $route_hold_margin
 
 if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0} {
+    # The file is copied, not written from this session, because extraction
+    # drops the router's patches from the wires in memory. Written after it,
+    # the database lost every min-area patch, and sign-off's routing check
+    # failed on thousands of markers.
     utl::info FLW 81 "No repair is needed; the routed database is kept."
-    write_db $build/5_eco.odb
+    file copy -force $build/5_route.odb $build/5_eco.odb
     set report_stage eco
     source $flow_dir/lib/report.tcl
     return
