@@ -96,9 +96,13 @@ remove_fillers
 global_route -start_incremental
 
 # Unchanged cells stay where they are, and only new or resized cells move.
+# Only the cells locked here are set free again, since the macros and the
+# partitions are LOCKED by the floorplan already.
+set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
     }
 }
 
@@ -147,8 +151,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
