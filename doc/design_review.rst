@@ -208,5 +208,7 @@ west-east nets of the top from the regions beside the lookup to M8 above it.
        the top is held back by one to three BUFx4 cells only. The top's
        signals may use M8 too, so that nets between the strip and the spine
        follow the straight lines that placement estimates.
-     - Runs top-cts-02 and top-route-03, sign-off of the top
+     - Runs top-cts-02, top-route-03 and signoff-01. The fix breaks the
+       specification's top routing layer (M7): sign-off of the top failed
+       on 128 nets on M8, so the row stays open
 

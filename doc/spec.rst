@@ -314,10 +314,17 @@ Every branch of the top therefore reaches the common target with one to
 three BUFx4 cells ahead of its root, and no branch is dominated by wire. The
 partitions' own trees are buffer trees of the same kind. Cell delay scales
 alike on every branch between SS and FF, so the balance set at SS holds at FF
-to within the spread of the cells. An earlier branch round the lookup, 376 um
-of wire and five buffers, came at 496 ps, and the chains that held the other
-branches back to it broke setup at SS and hold on a scan hop (design review
-row L1, run top-route-02).
+to within the spread of the cells. Over both levels the skew came to 67.5 ps
+at SS and 52.5 ps at FF (run signoff-01). An earlier branch round the lookup,
+376 um of wire and five buffers, came at 496 ps, and the chains that held the
+other branches back to it broke setup at SS and hold on a scan hop (design
+review row L1, run top-route-02).
+
+Note that the specification bounds the top's signal and clock routing at M7,
+so the branch on M8 breaks that limit. The clean run's sign-off of the top
+failed on it (128 nets above M7, run signoff-01). The branch must return to
+M7 and below, round the lookup, with the delay of every other branch made of
+the same mix of wire and buffers.
 
 8 Port and partition budgets
 ============================
@@ -643,9 +650,10 @@ Partitions  M1 to M6       M1 and M2 rails, M5 and M6 straps, supply pins on M6
 Top         M1 to M8       M7 straps to the partitions, M8 and M9 straps
 ==========  =============  =====================================================
 
-The top's signals and clock may use M8, which crosses the lookup where the
-partition leaves it free. M8 carries straps every 12.5 um and keeps about 70%
-of its tracks for signals.
+The specification's top routing layer for signals and the clock is M7. The
+flow of this release routes the top's west clock branch and some west-east
+signals on M8 over the lookup, which breaks that limit (section 7), so the
+top is not signed off. M8 carries straps every 12.5 um.
 
 SLVT cells are at most 28% of the cells. The limit is counted over the placed
 design and is also held at each level, to keep the levels independent.
