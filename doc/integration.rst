@@ -114,27 +114,25 @@ Figure                                           Value              Run
 ===============================================  =================  ==============
 Top registers, mean arrival from ``clk``         462.2 ps           top-route-02
 Top port registers, farthest from that mean      20.4 ps            top-route-02
-Top registers, earliest to latest (flat)         477.1 to 541.2 ps  flat-02
-Slice clock ports                                224.4 to 236.5 ps  flat-02
-Slice registers, mean from the slice port        231.0 ps           slice-route-10
-Slice port registers, farthest from that mean    72.8 ps            slice-route-10
-Lookup clock port                                300.7 ps           flat-02
-Latest sink over both levels                     575.9 ps           flat-02
-Skew over both levels                            135.5 ps           flat-02
+Top registers, earliest to latest (flat)         372.0 to 406.6 ps  signoff-01
+Slice clock ports                                160.7 to 174.5 ps  signoff-01
+Slice registers, mean from the slice port        230.3 ps           signoff-01
+Slice port registers, farthest from that mean    17.0 ps            signoff-01
+Lookup clock port                                203.4 ps           signoff-01
+Latest sink over both levels                     439.5 ps           signoff-01
+Skew over both levels                            67.5 ps            signoff-01
 ===============================================  =================  ==============
 
 The insertion delay from the tap to the registers of the parser and of the
 queue manager must equal the block's insertion delay from the tap, which is the
 wire from the tap to ``clk`` plus the mean arrival of the top registers in the
 table. The east-edge registers arrive at about the same time, because the slice
-port arrival and the slice mean add up to about 455 to 468 ps. Any difference
-between the block's latency and a neighbour's is taken from the budget of the
-ports between them. The slice's farthest port register is the ``init_done``
-register, which faces the spine and not the queue manager. Only the slow corner
-was measured over both levels, so the match at FF must still be checked by the
-chip's own timing. The insertion delay is shared between the levels as
-BonettePass-MDF specification, section 7, describes, and the skew miss is
-listed in the sign-off pending list.
+port arrival and the slice mean add up to about 391 to 405 ps, against 372.0 to
+406.6 ps at the top's own registers. Any difference between the block's
+latency and a neighbour's is taken from the budget of the ports between them.
+At FF the latest sink over both levels is 274.9 ps and the skew 52.5 ps (run
+signoff-01). The insertion delay is shared between the levels as
+BonettePass-MDF specification, section 7, describes.
 
 4 Reset and link-up
 ===================
@@ -231,13 +229,19 @@ below. They are estimates, because the SRAM power comes from abstract models.
 ==========  ======  ================================  ==============
 Level       Share   Worst static drop                 Run
 ==========  ======  ================================  ==============
-mdf_lookup  1%      0.79%                             lookup-route-10
-mdf_slice   1%      0.31%                             slice-route-10
-mdf_top     2%      2.81% (VDD), 3.33% (VSS)          top-route-02
+mdf_lookup  1%      0.96%                             signoff-01
+mdf_slice   1%      0.38%                             signoff-01
+mdf_top     2%      0.98% (VDD), 0.82% (VSS)          signoff-01
 ==========  ======  ================================  ==============
 
-The top's figure is read at the lookup's cells, so it contains the lookup's
-own drop. The miss is listed in the sign-off pending list.
+The sign-off command models each partition as one node tied to its M6
+supply pins, so the top's figure is the drop to the partition pins and leaves
+the partition's own drop out. Added at the worst partition, the lookup, the
+two levels come to 0.96% + 0.98% = 1.94% on VDD, within the 3% limit. With one
+feed point a bump and M9 straps every 25 um, the top read 2.81% on VDD and
+3.33% on VSS (run top-route-02). The thin M9 strap beside each point carried
+most of that drop, and VSS was worse because its bump grid, offset by half a
+pitch, had 24 bumps on the die against 35 for VDD.
 
 7 Scan
 ======
@@ -304,13 +308,12 @@ Each Liberty view is written by ``write_timing_model`` in a session with that
 corner alone, from an SDC without a driving cell on the inputs, so that no
 driver delay is counted into its arcs. A partition's LEF and Liberty are
 written from the database that the flow names for it, and the origin column
-of the manifest gives the stage that wrote each file. In the build of runs
-slice-route-10 and top-route-02 the lookup's views came from its routed
-database with its extracted SPEF, and the slice's from its clock-tree database
-with parasitics estimated from placement. The top level was built against
-those views, and the routed slice reaches a later clock arrival than they
-state (run slice-route-10). The Liberty views list ``VDD`` and ``VSS`` as
-plain input pins, and the netlists carry no supply connections.
+of the manifest gives the stage that wrote each file. In run signoff-01
+both partitions' views came from their routed databases with their extracted
+SPEF, and the top was balanced on them. ``make handoff`` gathered and read
+back every view of that build (26 passed, 0 failed). The Liberty views list
+``VDD`` and ``VSS`` as plain input pins, and the netlists carry no supply
+connections.
 
 The kit has one extraction rule set, so each level has one SPEF, and it serves
 at every corner. It does not model the RC extremes of a slow or fast corner.
@@ -363,9 +366,42 @@ estimates.
   the SRAM power of BonettePass-MDF specification, section 9.
 - Every setup and hold figure of a path that starts or ends at an SRAM.
 
-Views written from a clock-tree database, as the slice's were in the build of
-run top-route-02, are also estimates for the clock and the port paths,
-because they rest on parasitics estimated from placement.
+8.4 Views against flat timing
+-----------------------------
+
+``make check-view-trust`` times the top with the partitions' Liberty views
+and sets each port group's worst slack beside the flat slack of the same
+paths. The differences of run signoff-01 are listed below in ps, view minus
+flat, so a positive figure means that the view reads better. u_slice0 and
+u_slice1 stand for the west and east columns. u_slice2 and u_slice3 read
+within 2.3 ps of them on every group but the credit input of the west column,
+where u_slice2 reads 18.4 ps less optimistic on setup and 9.8 ps more on hold.
+
+==========  ========  ==============  ==============  ==============
+Instance    Group     Setup SS        Hold FF         Pins
+==========  ========  ==============  ==============  ==============
+u_slice0    station   +71.5           +7.2            95
+u_slice0    reset     +53.2           -6.2            1
+u_slice0    credit    +81.4           -35.9           1
+u_slice0    link      -8.2            +23.9           130
+u_slice0    return    +4.0            +6.8            68
+u_slice1    station   +72.4           +6.2            95
+u_slice1    reset     +71.1           -15.7           1
+u_slice1    credit    +35.5           -8.7            1
+u_slice1    link      -12.9           +25.4           130
+u_slice1    return    +4.3            +7.1            68
+u_lookup    request   +68.7           +3.6            186
+u_lookup    reset     +30.7           +2.8            1
+u_lookup    result    +18.4           -4.4            93
+u_lookup    return    +6.3            +3.5            66
+==========  ========  ==============  ==============  ==============
+
+The views read input groups up to 81 ps too well at SS, because each view's
+input checks are taken with an ideal edge, while in place a long top net
+arrives with a slow one. An integrator should keep that much margin on the
+partitions' inputs when timing the top on its views, and read hold on the
+credit input from flat timing. The full table is
+``build/handoff/flat/view_trust.txt``.
 
 9 Sign-off state
 ================
