@@ -34,3 +34,7 @@ slice-cts-11,mdf_slice,4_cts in a trial build (SRAMs on their own clock buffers)
 slice-route-11,mdf_slice,5_route in a trial build; ECO stage stopped in its first form (crash) and run again,1.3,0.0,5.0,0,0,,18412,,70a9b3d
 top-cts-02,mdf_top,4_cts in a trial build (west branch over the lookup on M8),9.4,0.0,15.0,,,,5498,,70a9b3d
 top-route-03,mdf_top,5_route in a trial build; 0 violations; session stopped after write_db (Tcl error),31.5,0.0,-13.1,0,0,,5506,,70a9b3d
+signoff-01,mdf_slice,6_final and GDS from a clean checkout; whole sign-off run PASS (27) and release PASS (28),13.0,0.0,6.8,0,0,3027.4,18678,59.9,88d1593
+signoff-01,mdf_lookup,6_final and GDS from a clean checkout; whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,88d1593
+signoff-01,mdf_top,6_final and GDS from a clean checkout; whole sign-off run FAIL on routing (M8) and DRC (M8.S.5) and slew (3 pins),38.1,0.0,13.6,0,0,898.3,5408,,88d1593
+flat-03,all levels,flat timing and clock tree over both levels of signoff-01 (pass at SS and FF; skew 67.5 ps),22.5,,6.8,,,,,,88d1593

@@ -48,24 +48,32 @@ The table gives the sign-off figures of each level (runs/signoff.csv).
 =============================  =============  =============  ==================
 Figure                         mdf_slice      mdf_lookup     mdf_top
 =============================  =============  =============  ==================
-Verdict                        PASS (27)      PASS (27)      FAIL
-Release verdict                PASS (28)      PASS (28)      see section 3
-Setup, worst mode and corner   +13.0 ps       +153.9 ps      passes
-Hold, worst mode and corner    +6.8 ps        +6.2 ps        passes
-Clock latency, mean            230.3 ps       227.5 ps
-Port-register skew to mean     17.0 ps        18.4 ps
-Clock skew                     38.6 ps        38.3 ps
+Verdict                        PASS (27)      PASS (27)      FAIL (26 passed)
+Release verdict                PASS (28)      PASS (28)      @TOPREL@
+Setup, worst mode and corner   +13.0 ps       +153.9 ps      +38.1 ps
+Hold, worst mode and corner    +6.8 ps        +6.2 ps        +13.6 ps
+Clock latency, mean            230.3 ps       227.5 ps       361.2 ps
+Port-register skew to mean     17.0 ps        18.4 ps        14.2 ps
+Clock skew                     38.6 ps        38.3 ps        35.4 ps
 Static IR drop                 0.38%          0.96%          0.98% VDD, 0.82% VSS
-Power, workload, TT            17.8 mW        28.9 mW
+Power, workload, TT            17.8 mW        28.9 mW        102.5 mW (block)
 Placed cells                   18,678         8,800          5,408
 =============================  =============  =============  ==================
 
-The top failed on two checks of its own layout:
+The top passed setup, hold, clocks, IR drop, LVS, equivalence, gate-level
+simulation, mutants and the partitions' levels, and failed on three checks of
+its own layout:
 
 .. code-block:: text
 
    fail slew/func/SS: 3 pins over; worst _4399_/A 0.3559 ns (at most 0.32), u_collect.g_source[4].data_q[31]$_DFF_P_/SI 0.3209 ns (at most 0.32)
    fail top_layer: 128 nets above M7: _0245_ on M8 at 126.864 114.596 um, _1370_ on M8 at 129.104 112.596 um, ... and 123 more
+   fail rule/M8.S.5: 17 of 'Min. spacing between two M8' edges, when one of the edges is >= 80 nm and < 120 nm : 80nm' at (40.80, 116.16) in mdf_top, ... and 14 more; stock blocks have none
+   SIGNOFF FAIL mdf_top (not signed off): 26 passed; failed: routing, drc, electrical
+
+Against top-route-02, setup went from -24.3 to +38.1 ps, hold from -13.0 to
++13.6 ps, the reset synchronizer's clock slew at TT from 133 to under 21.2
+ps, and the IR drop from 2.81% and 3.33% to 0.98% and 0.82%.
 
 The ECO stage of the top found 7 pins over the slew limit after routing
 (worst 331 ps), repaired them, and routed every net again. The new routes
@@ -92,6 +100,7 @@ Four-state simulation  No control output unknown from cycle 8 to 796
 SLVT share, channels   Pass
 View trust             24 groups, the views up to 81.4 ps optimistic at SS
 Hand-off read-back     26 passed, 0 failed
+Negative cases         All six pass, the clock-tree case included
 Port budget            Fails: the return outputs of u_slice1 and u_slice3 take
                        209.1 and 206.8 ps of top share against 200 ps
 =====================  ==========================================================

@@ -11,72 +11,98 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level (run top-route-02 below): the lookup at
+The picture shows the routed top level of the clean run below: the lookup at
 half height beside the west strip, the four slices in two columns on either
 side of the spine, and the spine from the lookup's east edge to the east edge
 of the die. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
+## Release 1.0
+
+Release 1.0 is the layout built from commit 88d1593, whose RTL, constraints
+and flow its figures come from. The commits after it change only documents,
+run records and the pending list. The figures are those of run signoff-01, a
+`make signoff` from a clean checkout (`runs/signoff-01.rst` gives its three
+restarts and their fixes). The design is not signed off: the slice and the
+lookup pass, and the top fails on the items listed below and in
+`signoff/pending`. `signoff run --release` was made on every level of that
+build, with these verdicts:
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `mdf_top` | SIGNOFF FAIL, 26 passed, failed routing, drc and electrical | @TOPRELEASE@ |
+
+The top's misses, each with its best figure and cause:
+
+- Top routing layer: 128 nets on M8 against the specification's M7. The
+  west clock branch crosses the lookup on M8, and the router took M8 for
+  west-east nets over it as well. The branch must return round the lookup
+  within M7.
+- DRC: 17 markers of rule M8.S.5 on those M8 wires, a rule class that stock
+  blocks do not break. The router keeps only the technology LEF's M8 spacing.
+  The cause is the same as above.
+- Slew: 3 pins over 320 ps at SS, worst 355.9 ps, and 3 at FF up to 320.7 ps.
+  The ECO stage repaired 7 pins on the routed top and then routed every net
+  again, and the new routes left these.
+- Port budget (own check): the return outputs of u_slice1 and u_slice3 take
+  209.1 and 206.8 ps of top share at SS against their second budget of
+  200 ps. Their flat setup slack is still about 500 ps.
+
 ## Targets and results
 
-Each figure below names the run that made it. Runs are listed in
-`runs/runs.csv` and recorded in `runs/`. The lookup is signed off (SIGNOFF
-PASS). The slice and the top are not, and their misses stand in
-`signoff/pending`.
+Each figure below is from run signoff-01 unless the row names another run.
+Runs are listed in `runs/runs.csv` and recorded in `runs/`, and the sign-off
+figures are in `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | lookup PASS (27 checks); slice FAIL on clock port skew and 2 slew pins (25 passed); top FAIL on setup, hold, slew, clock slew, IR drop and the slice's verdict (24 passed), all listed | lookup-route-10, slice-route-10, top-route-02 |
-| Setup, func, SS, extracted | no violation | lookup +112.4 ps, slice +16.3 ps, top -24.3 ps on 5 endpoints (sign-off) | lookup-route-10, slice-route-10, top-route-02 |
-| Hold, every mode and corner | no violation | lookup +0.84 ps, slice +1.6 ps, top -13.0 ps at SS on one scan hop (sign-off) | lookup-route-10, slice-route-10, top-route-02 |
-| Flat timing over both levels | no violation | every slice instance passes (setup +71.7 ps at SS at worst, hold +1.6 ps at FF); top -24.3 / -13.0 ps, lookup hold -0.9 ps at FF | flat-02 |
-| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) | bench-02, lookup-route-10 |
-| First copy after acceptance | at most 18 cycles | 15 cycles | bench-02 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 17, lookup 27 / 19, slice 30 / 20 | bench-02 |
-| Line and branch coverage | 90% | 100% at every level, in CI | bench-02 |
-| Scan shift through every chain | every bit back | 8 chains of each partition and 48 at the top pass on the final netlists | top-route-02 |
-| Cells | about 114,000 placed (plan) | 88,855 logic cells placed over all levels and copies, taps and fill left out (slice 18,574, lookup 8,499, top 6,060) | slice-route-10, lookup-route-10, top-route-02 |
-| Partition utilization at the floorplan | 53% | 52.7% (slice), 52.9% (lookup) | slice-route-10, lookup-fp-02 |
-| Plain channels | at most 12 um | 11.96 um (lookup to west column), 11.99 um (between columns) | top-route-02 |
-| SLVT share | at most 28% of cells | 3.1% over the design, 3.4% at most per level | top-route-02 |
-| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 575.9 ps at the latest sink, 339.3 ps inside a slice | flat-02 |
-| Skew over both levels | 100 ps | 135.5 ps at SS (listed) | flat-02 |
-| Static IR drop | 1% in a partition, 2% at the top | lookup 0.79%, slice 0.31%, top 2.81% (VDD) and 3.33% (VSS) with a 50 um bump array (listed); estimates, fakeram power as the limits state | lookup-route-10, slice-route-10, top-route-02 |
-| Power, workload, TT | none | lookup 28.8 mW, slice 17.8 mW (estimates) | lookup-route-10, slice-route-10 |
-| DRC and LVS | clean | clean at every level (the top's DRC took 40 minutes); LVS traces metal to pins, since ASAP7 has no LVS deck | lookup-route-10, slice-route-10, top-route-02 |
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off, whole run | SIGNOFF PASS | slice PASS, lookup PASS, top FAIL (26 passed; routing, drc and electrical failed, listed) |
+| Setup, every mode and corner, extracted | no violation | slice +13.0 ps, lookup +153.9 ps, top +38.1 ps (sign-off) |
+| Hold, every mode and corner | no violation | slice +6.8 ps, lookup +6.2 ps, top +13.6 ps (sign-off) |
+| Flat timing over both levels, func and shift, SS and FF | no violation | passes; worst setup top +22.5 ps, slices +82.9 ps at SS; worst hold slices +6.8 ps, lookup +8.1 ps at FF |
+| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 439.5 ps at SS (274.9 ps at FF), 259.6 ps inside a slice |
+| Skew over both levels | 100 ps | 67.5 ps at SS, 52.5 ps at FF |
+| Port registers to their mean arrival | 47.05 ps | slice 17.0 ps, lookup 18.4 ps, top 14.2 ps |
+| Clock slew at TT | 60 ps | slice 29.3 ps, lookup 27.9 ps, top 21.2 ps |
+| Slew at SS | 320 ps | partitions pass; top 3 pins over, worst 355.9 ps (listed) |
+| Top routing layer | M7 | 128 top nets on M8 (listed) |
+| Static IR drop | 1% in a partition, 2% at the top, 3% summed | slice 0.38%, lookup 0.96%, top 0.98% (VDD) and 0.82% (VSS); at most 1.94% summed |
+| Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) |
+| First copy after acceptance | at most 18 cycles | 15 cycles |
+| Port budgets, second set | every instance within its budget | every group but the return outputs of u_slice1 and u_slice3 (209.1 and 206.8 ps against 200 ps, listed) |
+| Scan shift through every chain | every bit back | 8, 8 and 48 chains pass on the final netlists |
+| Own checks' planted faults | each case fails on its fault | all six cases of `make checks-negative` pass |
+| Hand-off views read back | every view reads | 26 passed, 0 failed |
+| Cells | about 114,000 placed (plan) | 88,920 placed over all levels and copies, taps and fill left out (slice 18,678, lookup 8,800, top 5,408) |
+| Plain channels | at most 12 um | 11.96 and 11.99 um |
+| SLVT share | at most 28% of cells | passes |
+| Outline | at most 79,000 um2 | 78,634 um2 (343.44 x 228.96 um) |
+| Power, workload, TT | none | slice 17.8 mW, lookup 28.9 mW, block 102.5 mW (estimates) |
+| DRC and LVS | clean | slice and lookup clean; top LVS clean, DRC fails on 17 M8.S.5 markers (listed) |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
 are estimates.
 
 ## State
 
-RTL freeze is declared at commit 54ed957: the RTL under `rtl/` is frozen as of
-that commit, and a change after it needs a reason from a report, a review or a
-failing test. The last change before it armed the slice's simulation
-assertions after a reset of two cycles, which the lookup's gate-level
-simulation called for; the synthesized netlists did not change.
+RTL freeze is declared at commit 54ed957, and the RTL has not changed since.
+The second port budgets were set from flat-02 and both partitions were
+hardened against them; their budget record is in `doc/constraints.rst`. The
+slice's tree was rebuilt so that its SRAMs hang on buffers of their own, which
+took its port-register skew from 72.8 ps to 17.0 ps. The top is balanced on
+views of the routed partitions, its west clock branch crosses the lookup, and
+its grid and bump model meet 2%. An ECO stage repairs the routed databases.
 
-Every level has a routed database and a GDS, and a whole `signoff run` of
-each level has been made. The lookup passes. The slice fails on two items,
-and the top on setup, hold, slew, clock slew and IR drop, all listed in
-`signoff/pending` with their figures; `runs/top-route-02.rst` gives the
-causes. No ECO on the routed databases has been made yet. The top is
-built against slice views written from the slice's clock-tree database with
-estimated parasitics (`flow/flow.mk`), because the slice's detailed route came
-too late for the top's run. Flat timing reads the routed slice.
-
-The project's own checks are in `scripts/`: the floorplan and scan check
-(`make check-floorplan`), the four-state reset simulation (`make xsim`), the
-scan shift simulation through every chain (`make scan-sim LEVEL=...`), the
-SLVT share (`make check-vt`), the channels and partition utilization
-(`make check-channels`), insertion delay and skew over both levels
-(`make check-clock-tree`) and flat timing over both levels
-(`make check-flat-timing`). Each has a negative case in `tests/cases/` that
-plants one fault in a copy of a real database and passes only when the check
-fails on exactly that fault; `make checks-negative` runs all six. The
-constraints set no clock-path transition limit, so the clock-tree script does
-not measure clock slew; sign-off's clock check bounds it at 60 ps. Every
-known miss is listed in `signoff/pending`, and the testbench's known
-weaknesses in `doc/verification.rst`.
+Still open: the top's west branch and the longest west-east nets route on M8
+over the lookup, against the specification's top layer M7, and the top's ECO
+reroute left 3 slew misses. The next top must bring the branch back within M7
+round the lookup, with the other branches' delay built of the same mix of wire
+and buffers, and repair slew on the ECO's own routes. The dead buffers that
+the scan restitch leaves in the top (8 in signoff-01) are kept, because their
+removal from the hierarchical netlist crashed repair. Every known miss is in
+`signoff/pending`, and the testbench's known weaknesses in
+`doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -85,11 +111,11 @@ weaknesses in `doc/verification.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file, file list in `rtl/files.f` |
 | `model/`, `tb/` | Reference model and the self-checking top-level testbench |
 | `constraints/` | SDC for each level in the modes `func` and `shift`, and the flow's own set |
-| `flow/` | Tcl flow library and the settings, floorplan and clock scripts of each level |
-| `scripts/` | The project's own checks beside sign-off |
+| `flow/` | Tcl flow library and the settings, floorplan, clock and routing scripts of each level |
+| `scripts/` | The project's own checks beside sign-off, the hand-off targets and `make signoff` |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `doc/` | Specification, interface, constraints, design review and integration notes |
-| `runs/` | Table of runs and the records of the runs that decided something |
+| `doc/` | Specification, interface, constraints and budget record, design review, verification and integration notes |
+| `runs/` | Table of runs, the sign-off figures and the records of the runs that decided something |
 
 ## Building and testing
 
@@ -107,11 +133,21 @@ the flow through global placement of the slice, `signoff run --early` on the
 placed slice and on the scan-swapped synthesized netlists of the lookup and
 the top, and the floorplan and scan check with its negative case.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs a whole
-`signoff run` of each level and then the project's own checks and their
-negative cases, and prints a count of passed and failed steps. It takes
-several hours. `make handoff` gathers the hand-off views of every level (GDS,
-LEF, Liberty at SS, FF and TT, netlist, SPEF and the sign-off SDC) in
-`build/handoff/LEVEL`. `make flow-all` builds the levels to GDS only, and
-`make place-slice`, `make route-lookup` and the like stop at a stage. A stage
-is rebuilt when the content of its inputs changes, not their dates.
+`make signoff THREADS=8` rebuilds every level from a clean checkout. The slice
+and the lookup are built side by side, the top is then built on the views of
+the routed partitions while the partitions' `signoff run` goes on, and the
+top's `signoff run`, the hand-off views with their read-back and the project's
+own checks follow. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. A
+stage is rebuilt when the content of its inputs changes, not their dates, and
+each level's stages are synthesis, floorplan, placement, tree, route, ECO,
+final and GDS (`make route-slice`, `make eco-top` and the like stop at one).
+The ECO stage extracts the routed database and repairs slew, hold and setup
+misses, and keeps the routed database when it finds none.
+
+`make handoff` gathers the hand-off views of every level in
+`build/handoff/LEVEL` and reads each of them back (`make handoff-check`). The
+project's own checks are `make check-floorplan`, `make xsim`, `make
+scan-sim-all`, `make check-vt`, `make check-channels`, `make
+check-clock-tree` (both corners), `make check-flat-timing` (reports in
+`build/handoff/flat`), `make check-view-trust` and `make check-port-budget`,
+and `make checks-negative` runs their planted-fault cases.
