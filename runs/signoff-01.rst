@@ -16,21 +16,21 @@ an empty home folder. It stopped three times on faults of the new flow, each
 fixed by a commit and followed by the same command in the same checkout and
 build. Make then rebuilt only the stages whose inputs had changed.
 
-===========  ===========================================================  =========
-Pass         Stop, and what was rebuilt after the fix                    Fix
-===========  ===========================================================  =========
-1 (18:03)    Both partitions built to GDS in 51 minutes. The top's tree   063f869
-             stage stopped in repair_design (signal 11) after 27
+===========  ==============================================================  =========
+Pass         Stop, and what was rebuilt after the fix                        Fix
+===========  ==============================================================  =========
+1 (18:03)    Both partitions built to GDS in 51 minutes. The top's           063f869
+             tree stage stopped in repair_design (signal 11) after 27
              unloaded buffers were removed from its hierarchical netlist.
-2 (19:10)    The partitions' sign-off failed on thousands of min-area     1b85a1e
-             markers: the ECO stage, with nothing to repair, had written
+2 (19:10)    The partitions' sign-off failed on thousands of min-area        1b85a1e
+             markers. The ECO stage, with nothing to repair, had written
              its database after extraction, which drops the router's
-             patches. Stopped, partitions rebuilt from the ECO stage.
-3 (19:18)    The top's ECO stage set the partitions free, and its final  88d1593
-             stage failed its macro check. Partitions kept (their final
-             databases compared equal by SHA-256), top rebuilt from its
-             ECO stage at 20:34.
-===========  ===========================================================  =========
+             patches. Partitions rebuilt from the ECO stage.
+3 (19:18)    The top's ECO stage set the partitions free, and its            88d1593
+             final stage failed its macro check. Partitions kept, their
+             final databases equal by SHA-256, and the top rebuilt from
+             its ECO stage at 20:34.
+===========  ==============================================================  =========
 
 In pass 3 the slice's sign-off failed only on its two pending rows, which
 nothing failed under any more, and the pending list was emptied (b8668df).
@@ -49,7 +49,7 @@ The table gives the sign-off figures of each level (runs/signoff.csv).
 Figure                         mdf_slice      mdf_lookup     mdf_top
 =============================  =============  =============  ==================
 Verdict                        PASS (27)      PASS (27)      FAIL (26 passed)
-Release verdict                PASS (28)      PASS (28)      @TOPREL@
+Release verdict                PASS (28)      PASS (28)      FAIL (27 passed)
 Setup, worst mode and corner   +13.0 ps       +153.9 ps      +38.1 ps
 Hold, worst mode and corner    +6.8 ps        +6.2 ps        +13.6 ps
 Clock latency, mean            230.3 ps       227.5 ps       361.2 ps

@@ -31,7 +31,7 @@ build, with these verdicts:
 |---|---|---|
 | `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `mdf_top` | SIGNOFF FAIL, 26 passed, failed routing, drc and electrical | @TOPRELEASE@ |
+| `mdf_top` | SIGNOFF FAIL, 26 passed, failed routing, drc and electrical | SIGNOFF FAIL, 27 passed, failed routing, drc and electrical |
 
 The top's misses, each with its best figure and cause:
 
