@@ -73,10 +73,13 @@ proc eco_snapshot {} {
     return [list $places $nets]
 }
 
-# A routed database with a miss is repaired with slew 10% inside the limit and
-# hold to the level's route margin, because sign-off extracts again with its
-# own rules. One without a miss is kept, since the repair routes it again.
-set eco_slew_margin 10
+# A routed database with a miss is repaired with slew 10% inside the limit, or
+# the level's own eco_slew_margin, and hold to the level's route margin,
+# because sign-off extracts again with its own rules and the repair routes
+# every net again. One without a miss is kept.
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 10
+}
 set eco_hold_margin $route_hold_margin
 
 if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0} {

@@ -140,21 +140,74 @@ foreach pin $partition_pins {
 set spine_root [clock_buffer clock_spine $cts_root_buffer $tap $spine_sinks $channel_x $spine_y]
 
 # ------------------------------------------------------------------------------
-# West branch over the lookup
+# West branch round the lookup
 # ------------------------------------------------------------------------------
 
-# The branch runs west along the spine row and crosses the lookup on M8,
-# which the partition leaves free, with buffers only where rows are free:
-# midway to the lookup, in the lookup's east channel and in the west strip.
-# Around the lookup it was 376 um of wire and five buffers, and its wire
-# delay, which does not scale with the cells between SS and FF, set the
-# spine's and the partitions' delay chains against it.
+# The specification's top layer is M7, and the lookup takes every layer up to
+# M6, so no horizontal wire of the top may cross it. The branch runs from the
+# tap west along the spine row to the lookup's east channel, north or south in
+# that channel round the lookup's nearer corner, through the free top region
+# beside the lookup, and ends at the centroid of its sinks. It is one path,
+# so that the strip's registers share it to the root. Its buffers stand
+# evenly along the path, at most cts_branch_step apart, so that the branch,
+# like the partitions' trees and the delay chains that it is balanced
+# against, is made mostly of cell delay and scales with them from SS to FF.
+set cts_branch_step 80.0
 set lookup_channel_x [expr {($lookup_x2 + $west_x1) / 2.0}]
-set strip_x          [expr {$lookup_x1 / 2.0}]
-set points [list [list [expr {($channel_x + $lookup_channel_x) / 2.0}] $spine_y] \
-                 [list $lookup_channel_x $spine_y] \
-                 [list $strip_x $spine_y]]
 
+# Points every step along a path of corner points, the last corner included
+proc path_points {corners step} {
+    set length 0.0
+    set legs {}
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        lappend legs [list $x1 $y1 $x2 $y2 $leg]
+        set length [expr {$length + $leg}]
+    }
+    set count [expr {max(1, int(ceil($length / $step)))}]
+    set spacing [expr {$length / $count}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set distance [expr {$i * $spacing}]
+        foreach leg $legs {
+            lassign $leg x1 y1 x2 y2 leg_length
+            if {$distance <= $leg_length + 1e-6} {
+                set f [expr {$leg_length > 0 ? $distance / $leg_length : 1.0}]
+                lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
+                break
+            }
+            set distance [expr {$distance - $leg_length}]
+        }
+    }
+    return [list $length $points]
+}
+
+set x_sum 0.0
+set y_sum 0.0
+foreach pin $west_sinks {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set x_sum [expr {$x_sum + double($x) / $dbu}]
+    set y_sum [expr {$y_sum + double($y) / $dbu}]
+}
+set root_x [expr {$x_sum / max(1, [llength $west_sinks])}]
+set root_y [expr {$y_sum / max(1, [llength $west_sinks])}]
+
+# The leg past the lookup keeps 3 um off its edge, on the side of the sinks.
+if {$root_y >= $spine_y} {
+    set side north
+    set leg_y [expr {max($root_y, $lookup_y2 + 3.0)}]
+} else {
+    set side south
+    set leg_y [expr {min($root_y, $lookup_y1 - 3.0)}]
+}
+if {$root_x > $lookup_x1 - 3.0 && $root_x < $lookup_x2 + 3.0} {
+    set root_y $leg_y
+}
+set corners [list [list $channel_x $spine_y] [list $lookup_channel_x $spine_y] \
+                  [list $lookup_channel_x $leg_y] [list $root_x $leg_y] [list $root_x $root_y]]
+lassign [path_points $corners $cts_branch_step] branch_length points
 set branch $tap
 set index 0
 foreach point $points {
@@ -163,7 +216,8 @@ foreach point $points {
     incr index
 }
 set west_root $branch
-utl::info FLW 71 "West branch: $index buffers."
+utl::info FLW 71 [format "West branch: %d sinks, %.1f um round the %s corner, %d buffers, root at (%.1f, %.1f) um." \
+    [llength $west_sinks] $branch_length $side $index $root_x $root_y]
 
 # ------------------------------------------------------------------------------
 # Local trees under the spine and west roots
