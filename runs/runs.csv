@@ -38,3 +38,5 @@ signoff-01,mdf_slice,6_final and GDS from a clean checkout; whole sign-off run P
 signoff-01,mdf_lookup,6_final and GDS from a clean checkout; whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,88d1593
 signoff-01,mdf_top,6_final and GDS from a clean checkout; whole sign-off run FAIL on routing (M8) and DRC (M8.S.5) and slew (3 pins),38.1,0.0,13.6,0,0,898.3,5408,,88d1593
 flat-03,all levels,flat timing and clock tree over both levels of signoff-01 (pass at SS and FF; skew 67.5 ps),22.5,,6.8,,,,,,88d1593
+top-cts-04,mdf_top,4_cts in a trial build (west branch round the lookup's north corner within M7),3.2,0.0,15.0,,,,5360,,6926bd0
+top-route-04,mdf_top,global route in a trial build (M2 to M7; first session stopped on DPL-0036),3.5,0.0,12.2,0,,929.3,5628,,6926bd0
