@@ -21,7 +21,13 @@ set route_extra_adjustments {}
 # Repair
 # ------------------------------------------------------------------------------
 
-set route_setup_margin 0
+# Setup is repaired 40 ps inside the limit. The top's own constraints count
+# the block pins' external delays from the mean arrival of the top's own
+# registers, and flat timing from that of every register, which the slices'
+# registers dominate: in signoff-02's first build the flow read +9.7 ps on
+# the path from desc_valid into the intake's clock gate, and flat timing
+# -14.8 ps.
+set route_setup_margin 40
 set route_hold_margin  12
 
 # The ECO stage repairs slew 25% inside the limit. After its repair at 10%,
@@ -70,5 +76,149 @@ if {[info commands stock_detailed_placement] eq ""} {
     rename detailed_placement stock_detailed_placement
     proc detailed_placement {args} {
         stock_detailed_placement -max_displacement {120 120} {*}$args
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Nets across the lookup
+# ------------------------------------------------------------------------------
+
+# Repair buffers a net along the straight line between its pins. For a net
+# between the west strip and the spine that line crosses the lookup, whose
+# layers the top may not use, so the legalizer moved such a buffer to the
+# lookup's nearer edge and left it to drive the whole detour round the lookup:
+# in signoff-02's first build, twelve BUFx2 cells at the lookup's east edge
+# drove 240 um each to the strip, with slews up to 410 ps at SS against 320,
+# after the ECO had repaired them twice. After each repair of slew, every
+# net whose driver and loads stand on opposite sides of the lookup, with the
+# straight line between them over it, is therefore given a chain of buffers
+# along the detour: from the driver north or south to the free row beside
+# the lookup's nearer edge, along that row, and back to the loads.
+set lookup_detour_buffer BUFx6f_ASAP7_75t_R
+set lookup_detour_step   60.0
+set lookup_detour_gap    3.0
+
+proc lookup_detour_points {corners step} {
+    set length 0.0
+    set legs {}
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        lappend legs [list $x1 $y1 $x2 $y2 $leg]
+        set length [expr {$length + $leg}]
+    }
+    # Points every step from the driver, the last one a step short of the
+    # loads at least, so that the last buffer stands beside them.
+    set count [expr {int(floor($length / $step))}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set distance [expr {$i * $length / ($count + 1)}]
+        foreach leg $legs {
+            lassign $leg x1 y1 x2 y2 leg_length
+            if {$distance <= $leg_length + 1e-6} {
+                set f [expr {$leg_length > 0 ? $distance / $leg_length : 1.0}]
+                lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
+                break
+            }
+            set distance [expr {$distance - $leg_length}]
+        }
+    }
+    return $points
+}
+
+proc iterm_xy {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc buffer_lookup_crossings {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lookup [$block findInst u_lookup]
+    set box [$lookup getBBox]
+    set x1 [expr {double([$box xMin]) / $dbu}]
+    set y1 [expr {double([$box yMin]) / $dbu}]
+    set x2 [expr {double([$box xMax]) / $dbu}]
+    set y2 [expr {double([$box yMax]) / $dbu}]
+    set gap $::lookup_detour_gap
+    set nets 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]] > 0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[[$driver getInst] getName] eq "u_lookup"} continue
+        lassign [iterm_xy $driver] dx dy
+        if {$dx >= $x2} {
+            set far_side west
+        } elseif {$dx <= $x1} {
+            set far_side east
+        } else {
+            continue
+        }
+        set far {}
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getInst] getName] eq "u_lookup"} continue
+            lassign [iterm_xy $iterm] lx ly
+            if {($far_side eq "west" && $lx <= $x1) || ($far_side eq "east" && $lx >= $x2)} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set x_sum [expr {$x_sum + $lx}]
+                set y_sum [expr {$y_sum + $ly}]
+            }
+        }
+        if {[llength $far] == 0} continue
+        set fx [expr {$x_sum / [llength $far]}]
+        set fy [expr {$y_sum / [llength $far]}]
+        # The straight line meets the lookup where its height at either edge
+        # of the lookup lies within the lookup's height.
+        set crosses 0
+        foreach edge [list $x1 $x2] {
+            set f [expr {($edge - $dx) / ($fx - $dx)}]
+            set y [expr {$dy + $f * ($fy - $dy)}]
+            if {$y > $y1 && $y < $y2} {
+                set crosses 1
+            }
+        }
+        if {!$crosses} continue
+        if {($dy + $fy) / 2.0 >= ($y1 + $y2) / 2.0} {
+            set row_y [expr {$y2 + $gap}]
+        } else {
+            set row_y [expr {$y1 - $gap}]
+        }
+        set points [lookup_detour_points [list [list $dx $dy] [list $dx $row_y] [list $fx $row_y] [list $fx $fy]] \
+            $::lookup_detour_step]
+        # The chain is built from the loads back to the driver, each new
+        # buffer driving the input of the one after it.
+        set loads $far
+        foreach point [lreverse $points] {
+            set name lookup_detour_$buffers
+            set inst [insert_buffer -buffer_cell $::lookup_detour_buffer \
+                -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] -load_pins $loads \
+                -location $point -buffer_name $name -net_name $name]
+            set loads [list [get_pins [get_full_name $inst]/A]]
+            incr buffers
+        }
+        incr nets
+    }
+    utl::info FLW 90 "Nets across the lookup: $nets given $buffers buffers along the detour."
+}
+
+# Every repair of slew in the top's route and ECO stages is followed by the
+# chains above, once the new buffers are legal.
+if {[info commands stock_repair_design] eq ""} {
+    rename repair_design stock_repair_design
+    proc repair_design {args} {
+        stock_repair_design {*}$args
+        detailed_placement
+        buffer_lookup_crossings
     }
 }
