@@ -179,8 +179,9 @@ The faults are listed below.
 ======================
 
 One change to the plan came from the routed top, and its row is listed below
-in the same form. It moves the clock branch to the west strip and the longest
-west-east nets of the top from the regions beside the lookup to M8 above it.
+in the same form. It keeps the plan's route for the clock branch to the west
+strip, round the lookup through the free top region beside it, and changes
+how the branch and the top's west-east nets are built along it.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +202,19 @@ west-east nets of the top from the regions beside the lookup to M8 above it.
        response clock gate (setup -24.3 ps), and a scan hop from the
        strip into the spine missed hold (-13.0 ps at SS, run top-route-02).
      - high
-     - The lookup routes only up to M6, so the branch runs straight west
-       along the spine row and crosses it on M8, 220 um with buffers midway,
-       in the lookup's east channel and in the strip. The strip's registers
-       then come at 390 ps, before the partitions' mean, and every branch of
-       the top is held back by one to three BUFx4 cells only. The top's
-       signals may use M8 too, so that nets between the strip and the spine
-       follow the straight lines that placement estimates.
-     - Runs top-cts-02, top-route-03 and signoff-01. The fix breaks the
-       specification's top routing layer (M7): sign-off of the top failed
-       on 128 nets on M8, so the row stays open
+     - Three attempts were made, the first being the failing case. The
+       second ran the branch straight west over the lookup on M8 and met
+       setup, hold and skew, but broke the
+       specification's top routing layer, M7 (128 nets on M8 and 17 M8.S.5
+       markers, run signoff-01), and was withdrawn. The third keeps the
+       branch within M7 round the lookup's north corner, as one path of
+       four BUFx16f cells evenly spaced over 295.8 um from the tap to the
+       centroid of its sinks; the strip's registers then come at 423.0 ps
+       against the partitions' 374.8 ps, and the other branches are held
+       back by one to four BUFx4 cells. Every branch is mostly cell delay,
+       so the balance set at SS holds at FF (specification, section 7).
+       The top's west-east nets, which repair had buffered on the straight
+       line over the lookup and left to the legalizer to move to its edge,
+       get chains of buffers along the same detour.
+     - Runs top-route-04 and signoff-02
 

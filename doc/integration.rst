@@ -112,26 +112,26 @@ flat range of the top registers starts above the sign-off mean.
 ===============================================  =================  ==============
 Figure                                           Value              Run
 ===============================================  =================  ==============
-Top registers, mean arrival from ``clk``         462.2 ps           top-route-02
-Top port registers, farthest from that mean      20.4 ps            top-route-02
-Top registers, earliest to latest (flat)         372.0 to 406.6 ps  signoff-01
-Slice clock ports                                160.7 to 174.5 ps  signoff-01
-Slice registers, mean from the slice port        230.3 ps           signoff-01
-Slice port registers, farthest from that mean    17.0 ps            signoff-01
-Lookup clock port                                203.4 ps           signoff-01
-Latest sink over both levels                     439.5 ps           signoff-01
-Skew over both levels                            67.5 ps            signoff-01
+Top registers, mean arrival from ``clk``         381.6 ps           signoff-02
+Top port registers, farthest from that mean      23.2 ps            signoff-02
+Top registers, earliest to latest (flat)         388.3 to 437.2 ps  signoff-02
+Slice clock ports                                177.2 to 201.4 ps  signoff-02
+Slice registers, mean from the slice port        230.3 ps           signoff-02
+Slice port registers, farthest from that mean    17.0 ps            signoff-02
+Lookup clock port                                213.8 ps           signoff-02
+Latest sink over both levels                     460.3 ps           signoff-02
+Skew over both levels                            72.0 ps            signoff-02
 ===============================================  =================  ==============
 
 The insertion delay from the tap to the registers of the parser and of the
 queue manager must equal the block's insertion delay from the tap, which is the
 wire from the tap to ``clk`` plus the mean arrival of the top registers in the
 table. The east-edge registers arrive at about the same time, because the slice
-port arrival and the slice mean add up to about 391 to 405 ps, against 372.0 to
-406.6 ps at the top's own registers. Any difference between the block's
+port arrival and the slice mean add up to about 407 to 432 ps, against 388.3
+to 437.2 ps at the top's own registers. Any difference between the block's
 latency and a neighbour's is taken from the budget of the ports between them.
-At FF the latest sink over both levels is 274.9 ps and the skew 52.5 ps (run
-signoff-01). The insertion delay is shared between the levels as
+At FF the latest sink over both levels is 289.9 ps and the skew 51.0 ps (run
+signoff-02). The insertion delay is shared between the levels as
 BonettePass-MDF specification, section 7, describes.
 
 4 Reset and link-up

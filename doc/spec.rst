@@ -303,28 +303,40 @@ and are balanced with it, with no separate macro tree. Each SRAM has a buffer
 of its own beside the tree leaf that it hangs on, so that its long wire loads
 neither the leaf nor the leaf's registers.
 
-The lookup routes only up to M6, so the west branch crosses it on M8, 220 um
-from the tap to the strip, with buffers midway, in the lookup's east channel
-and in the strip. Without buffers over the lookup the branch is still short,
-because M8 has about 8 ohm per um, and 115 um of it add less than 10 ps. The
-strip's registers then arrive at about 390 ps at SS with the tree's estimate,
-before the partitions' mean of about 405 ps (run top-cts-02).
+The lookup takes every layer up to M6, and the specification's top routing
+layer is M7, so no horizontal wire of the top may cross the lookup. The west
+branch therefore runs from the tap west along the spine row, north in the
+lookup's east channel, round the lookup's north corner (the side of its
+sinks' centroid) and west through the free top region above the lookup to
+the centroid of its sinks beside the strip: 295.8 um with four BUFx16f cells
+evenly spaced, about 74 um apart. It is one path, so that all of the strip's
+registers share it to the branch's root. With the tree's estimate the
+strip's registers arrive at 423.0 ps at SS, 48 ps after the partitions' mean
+of 374.8 ps, and the other branches are held back to that target: the spine's
+root by four BUFx4 cells, the lookup's port by two, and the slice ports by
+one or two (run top-cts-04).
 
-Every branch of the top therefore reaches the common target with one to
-three BUFx4 cells ahead of its root, and no branch is dominated by wire. The
-partitions' own trees are buffer trees of the same kind. Cell delay scales
-alike on every branch between SS and FF, so the balance set at SS holds at FF
-to within the spread of the cells. Over both levels the skew came to 67.5 ps
-at SS and 52.5 ps at FF (run signoff-01). An earlier branch round the lookup,
-376 um of wire and five buffers, came at 496 ps, and the chains that held the
-other branches back to it broke setup at SS and hold on a scan hop (design
-review row L1, run top-route-02).
+The balance holds at both corners because every branch is made mostly of cell
+delay. Each 74 um segment of the west branch on M6 or M7 (about 12 ohm and
+0.18 fF per um, into a BUFx16f input of 2.3 fF) adds an Elmore wire delay of
+about 8 ps by the layer's estimate, about 31 ps over the four segments, of the
+124 ps that the branch takes from the tap's output to its last buffer at SS in
+flat timing (the early path, derated by 5%). The delay chains, the local trees
+and the partitions' own trees are all buffer trees. Cell delay scales alike on
+every branch between SS and FF, so the balance set at SS holds at FF within
+the spread of the cells: the top's registers span 388.3 to 437.2 ps at SS and
+238.9 to 261.4 ps at FF, and the skew over both levels is 72.0 ps at SS and
+51.0 ps at FF, with 460.3 ps of insertion at SS (run signoff-02). An earlier
+branch round the lookup's south side, 376 um of wire and five buffers, came at
+496 ps and needed chains of up to seven BUFx4 cells on the other branches (run
+top-route-02), and a branch over the lookup on M8 broke the top routing layer
+(run signoff-01); both are listed in the design review (row L1).
 
-Note that the specification bounds the top's signal and clock routing at M7,
-so the branch on M8 breaks that limit. The clean run's sign-off of the top
-failed on it (128 nets above M7, run signoff-01). The branch must return to
-M7 and below, round the lookup, with the delay of every other branch made of
-the same mix of wire and buffers.
+The top's west-east signal nets go round the lookup too. Repair buffers a
+net along the straight line between its pins, which for such a net lies
+over the lookup, so after each repair of slew the top's route and ECO stages
+give every net whose straight line crosses the lookup a chain of BUFx6f
+cells along the same detour, one every 60 um or less.
 
 8 Port and partition budgets
 ============================
@@ -647,13 +659,12 @@ The layers of each level are listed below.
 Level       Signal layers  Power
 ==========  =============  =====================================================
 Partitions  M1 to M6       M1 and M2 rails, M5 and M6 straps, supply pins on M6
-Top         M1 to M8       M7 straps to the partitions, M8 and M9 straps
+Top         M1 to M7       M7 straps to the partitions, M8 and M9 straps
 ==========  =============  =====================================================
 
-The specification's top routing layer for signals and the clock is M7. The
-flow of this release routes the top's west clock branch and some west-east
-signals on M8 over the lookup, which breaks that limit (section 7), so the
-top is not signed off. M8 carries straps every 12.5 um.
+The specification's top routing layer for signals and the clock is M7, and
+the top's signals route on M2 to M7 and its clock on M6 and M7. M8 and M9
+carry only the grid, M8 with straps every 12.5 um.
 
 SLVT cells are at most 28% of the cells. The limit is counted over the placed
 design and is also held at each level, to keep the levels independent.

@@ -11,75 +11,75 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level of the clean run below: the lookup at
+The picture shows the routed top level of run signoff-02: the lookup at
 half height beside the west strip, the four slices in two columns on either
 side of the spine, and the spine from the lookup's east edge to the east edge
 of the die. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout built from commit 88d1593, whose RTL, constraints
+Release 1.1 is the layout built from commit 2106894, whose RTL, constraints
 and flow its figures come from. The commits after it change only documents,
-run records and the pending list. The figures are those of run signoff-01, a
-`make signoff` from a clean checkout (`runs/signoff-01.rst` gives its three
-restarts and their fixes). The design is not signed off: the slice and the
-lookup pass, and the top fails on the items listed below and in
-`signoff/pending`. `signoff run --release` was made on every level of that
-build, with these verdicts:
+run records and the pending list. The figures are those of run signoff-02, a
+`make signoff` in the clone of the clean run signoff-01, in which make rebuilt
+only the stages whose inputs had changed (`runs/signoff-02.rst` gives its two
+passes). The partitions' final databases are those of signoff-01: the new ECO
+script found nothing to repair in them and kept their routed databases.
+Every level's `signoff run` ends in SIGNOFF PASS:
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `mdf_top` | SIGNOFF FAIL, 26 passed, failed routing, drc and electrical | SIGNOFF FAIL, 27 passed, failed routing, drc and electrical |
+| `mdf_slice` | SIGNOFF PASS, 27 checks | not run yet |
+| `mdf_lookup` | SIGNOFF PASS, 27 checks | not run yet |
+| `mdf_top` | SIGNOFF PASS, 29 checks | not run yet |
 
-The top's misses, each with its best figure and cause:
+Two of the project's own checks still fail, and are listed in
+`signoff/pending`:
 
-- Top routing layer: 128 nets on M8 against the specification's M7. The
-  west clock branch crosses the lookup on M8, and the router took M8 for
-  west-east nets over it as well. The branch must return round the lookup
-  within M7.
-- DRC: 17 markers of rule M8.S.5 on those M8 wires, a rule class that stock
-  blocks do not break. The router keeps only the technology LEF's M8 spacing.
-  The cause is the same as above.
-- Slew: 3 pins over 320 ps at SS, worst 355.9 ps, and 3 at FF up to 320.7 ps.
-  The ECO stage repaired 7 pins on the routed top and then routed every net
-  again, and the new routes left these.
-- Port budget (own check): the return outputs of u_slice1 and u_slice3 take
-  209.1 and 206.8 ps of top share at SS against their second budget of
-  200 ps. Their flat setup slack is still about 500 ps.
+- Flat timing: setup at the top is -1.4 ps at SS in `func`, from
+  `desc_data[78]` into `head_word[78]` through three hold delay cells that
+  hold repair put on the descriptor input. The top alone reads +15.0 ps in
+  sign-off. Flat timing counts the block pins' external delays from the mean
+  arrival of every register, which the slices dominate, and the top's own
+  constraints from that of the top's registers.
+- Port budget: at SS the lookup's reset input takes 281.9 ps of top share
+  against 250 ps, and the return outputs of u_slice1 and u_slice3 take 204.5
+  and 202.9 ps against 200 ps. Their flat setup slack is 409.8, 518.4 and
+  493.4 ps. The return share is mostly the response collector's clock gates:
+  the setup of a gate's enable and the gate's clock, which comes about 90 ps
+  ahead of its registers.
 
 ## Targets and results
 
-Each figure below is from run signoff-01 unless the row names another run.
+Each figure below is from run signoff-02 unless the row names another run.
 Runs are listed in `runs/runs.csv` and recorded in `runs/`, and the sign-off
 figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | slice PASS, lookup PASS, top FAIL (26 passed; routing, drc and electrical failed, listed) |
-| Setup, every mode and corner, extracted | no violation | slice +13.0 ps, lookup +153.9 ps, top +38.1 ps (sign-off) |
-| Hold, every mode and corner | no violation | slice +6.8 ps, lookup +6.2 ps, top +13.6 ps (sign-off) |
-| Flat timing over both levels, func and shift, SS and FF | no violation | passes; worst setup top +22.5 ps, slices +82.9 ps at SS; worst hold slices +6.8 ps, lookup +8.1 ps at FF |
-| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 439.5 ps at SS (274.9 ps at FF), 259.6 ps inside a slice |
-| Skew over both levels | 100 ps | 67.5 ps at SS, 52.5 ps at FF |
-| Port registers to their mean arrival | 47.05 ps | slice 17.0 ps, lookup 18.4 ps, top 14.2 ps |
-| Clock slew at TT | 60 ps | slice 29.3 ps, lookup 27.9 ps, top 21.2 ps |
-| Slew at SS | 320 ps | partitions pass; top 3 pins over, worst 355.9 ps (listed) |
-| Top routing layer | M7 | 128 top nets on M8 (listed) |
+| Sign-off, whole run | SIGNOFF PASS | slice PASS (27), lookup PASS (27), top PASS (29) |
+| Setup, every mode and corner, extracted | no violation | slice +13.0 ps, lookup +153.9 ps, top +15.0 ps (sign-off) |
+| Hold, every mode and corner | no violation | slice +6.8 ps, lookup +6.2 ps, top +11.0 ps (sign-off) |
+| Flat timing over both levels, func and shift, SS and FF | no violation | fails at the top in func at SS, -1.4 ps (listed); slices +82.9 ps, lookup +153.9 ps; shift and FF pass; worst hold slices +6.8 ps, lookup +8.1 ps at FF |
+| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 460.3 ps at SS (289.9 ps at FF), 258.9 ps inside a slice |
+| Skew over both levels | 100 ps | 72.0 ps at SS, 51.0 ps at FF |
+| Port registers to their mean arrival | 47.05 ps | slice 17.0 ps, lookup 18.4 ps, top 23.2 ps |
+| Clock slew at TT | 60 ps | slice 29.3 ps, lookup 27.9 ps, top 21.4 ps |
+| Slew at SS | 320 ps | every level passes |
+| Top routing layer | M7 | passes: signals on M2 to M7, clock on M6 and M7 |
 | Static IR drop | 1% in a partition, 2% at the top, 3% summed | slice 0.38%, lookup 0.96%, top 0.98% (VDD) and 0.82% (VSS); at most 1.94% summed |
 | Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) |
 | First copy after acceptance | at most 18 cycles | 15 cycles |
-| Port budgets, second set | every instance within its budget | every group but the return outputs of u_slice1 and u_slice3 (209.1 and 206.8 ps against 200 ps, listed) |
+| Port budgets, second set | every instance within its budget | every group but the lookup's reset input (281.9 ps against 250) and the return outputs of u_slice1 and u_slice3 (204.5 and 202.9 ps against 200) (listed) |
 | Scan shift through every chain | every bit back | 8, 8 and 48 chains pass on the final netlists |
 | Own checks' planted faults | each case fails on its fault | all six cases of `make checks-negative` pass |
 | Hand-off views read back | every view reads | 26 passed, 0 failed |
-| Cells | about 114,000 placed (plan) | 88,920 placed over all levels and copies, taps and fill left out (slice 18,678, lookup 8,800, top 5,408) |
+| Cells | about 114,000 placed (plan) | 89,413 placed over all levels and copies, taps and fill left out (slice 18,678, lookup 8,800, top 5,901) |
 | Plain channels | at most 12 um | 11.96 and 11.99 um |
 | SLVT share | at most 28% of cells | passes |
 | Outline | at most 79,000 um2 | 78,634 um2 (343.44 x 228.96 um) |
-| Power, workload, TT | none | slice 17.8 mW, lookup 28.9 mW, block 102.5 mW (estimates) |
-| DRC and LVS | clean | slice and lookup clean; top LVS clean, DRC fails on 17 M8.S.5 markers (listed) |
+| Power, workload, TT | none | slice 17.8 mW, lookup 28.9 mW, block 102.7 mW (estimates) |
+| DRC and LVS | clean | clean at every level |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
 are estimates.
@@ -91,17 +91,18 @@ The second port budgets were set from flat-02 and both partitions were
 hardened against them; their budget record is in `doc/constraints.rst`. The
 slice's tree was rebuilt so that its SRAMs hang on buffers of their own, which
 took its port-register skew from 72.8 ps to 17.0 ps. The top is balanced on
-views of the routed partitions, its west clock branch crosses the lookup, and
-its grid and bump model meet 2%. An ECO stage repairs the routed databases.
+views of the routed partitions. Its west clock branch runs round the lookup's
+north corner within M7 as one path of evenly spaced buffers, and the top's
+nets across the lookup get chains of buffers along the same detour. Its grid
+and bump model meet 2%. An ECO stage repairs the routed databases.
 
-Still open: the top's west branch and the longest west-east nets route on M8
-over the lookup, against the specification's top layer M7, and the top's ECO
-reroute left 3 slew misses. The next top must bring the branch back within M7
-round the lookup, with the other branches' delay built of the same mix of wire
-and buffers, and repair slew on the ECO's own routes. The dead buffers that
-the scan restitch leaves in the top (8 in signoff-01) are kept, because their
-removal from the hierarchical netlist crashed repair. Every known miss is in
-`signoff/pending`, and the testbench's known weaknesses in
+Still open: flat timing misses setup at the top by 1.4 ps on a descriptor
+input, and the port budget fails on the lookup's reset input and the east
+column's return outputs, as listed above. The IR result rests on an assumed
+16 um bump pad on a centred 50 um array, which chip integration must confirm.
+The dead buffers that the scan restitch leaves in the top are kept, because
+their removal from the hierarchical netlist crashed repair. Every known miss
+is in `signoff/pending`, and the testbench's known weaknesses in
 `doc/verification.rst`.
 
 ## Layout of the repository
