@@ -406,5 +406,9 @@ credit input from flat timing. The full table is
 9 Sign-off state
 ================
 
-The block is not signed off. The sign-off state and every known miss are
-given in the README and the sign-off pending list.
+Every level's whole sign-off run gives SIGNOFF PASS (run signoff-02). Two of
+the project's own checks still fail: flat timing at the top, by 1.4 ps at SS on
+a descriptor input, and the port budget on the lookup's reset input and the
+east column's return outputs. An integrator who times the block flat should
+read the descriptor inputs' setup from that run. The sign-off state and every
+known miss are given in the README and the sign-off pending list.
