@@ -29,9 +29,12 @@ Every level's `signoff run` ends in SIGNOFF PASS:
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `mdf_slice` | SIGNOFF PASS, 27 checks | not run yet |
-| `mdf_lookup` | SIGNOFF PASS, 27 checks | not run yet |
+| `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `mdf_top` | SIGNOFF PASS, 29 checks | not run yet |
+
+The `--release` runs were made from the same build, each with its own `--out`
+under `build/signoff/release`.
 
 Two of the project's own checks still fail, and are listed in
 `signoff/pending`:
