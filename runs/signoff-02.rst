@@ -109,6 +109,10 @@ Power, workload, TT            17.8 mW        28.9 mW        102.7 mW (block)
 Placed cells                   18,678         8,800          5,901
 =============================  =============  =============  ==================
 
+``signoff run --release`` was then made on every level from the same build,
+each with its own ``--out``: SIGNOFF PASS for mdf_slice (28), mdf_lookup (28)
+and mdf_top (30).
+
 4 Own checks of pass 2
 ======================
 

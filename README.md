@@ -31,7 +31,7 @@ Every level's `signoff run` ends in SIGNOFF PASS:
 |---|---|---|
 | `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `mdf_top` | SIGNOFF PASS, 29 checks | not run yet |
+| `mdf_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 The `--release` runs were made from the same build, each with its own `--out`
 under `build/signoff/release`.
