@@ -43,5 +43,5 @@ top-route-04,mdf_top,global route in a trial build (M2 to M7; first session stop
 signoff-02,mdf_slice,6_final and GDS of signoff-01 kept (the ECO stage found nothing to repair); whole sign-off run PASS (27) and release PASS (28),13.0,0.0,6.8,0,0,3027.4,18678,59.9,2106894
 signoff-02,mdf_lookup,6_final and GDS of signoff-01 kept (the ECO stage found nothing to repair); whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,2106894
 signoff-02,mdf_top,pass 1: 6_final and GDS routed within M7; whole sign-off run FAIL on slew (12 pins at the lookup's east edge),3.1,0.0,12.8,0,0,943.6,5813,,6926bd0
-signoff-02,mdf_top,pass 2: 6_final and GDS with detour chains across the lookup; whole sign-off run PASS (29),15.0,0.0,11.0,0,0,958.2,5901,,2106894
+signoff-02,mdf_top,pass 2: 6_final and GDS with detour chains across the lookup; whole sign-off run PASS (29) and release PASS (30),15.0,0.0,11.0,0,0,958.2,5901,,2106894
 flat-04,all levels,flat timing and clock tree over both levels of signoff-02 pass 2 (func SS setup at the top -1.4 ps; clock tree passes; skew 72.0 ps),-1.4,,6.8,,,,,,2106894
