@@ -288,5 +288,52 @@ foreach pin $partition_pins {
 delay_branch [get_pins $clock_buffers(clock_spine)/A] [top_flops_in spine] $target $cts_delay_buffer
 delay_branch [get_pins $clock_buffers(clock_west_0)/A] [top_flops_in west] $target $cts_delay_buffer
 balance_clock_branches $target $cts_delay_buffer
+
+# ------------------------------------------------------------------------------
+# Clock gates enabled from a slice's return outputs
+# ------------------------------------------------------------------------------
+
+# The slice's return budget, 200 ps from the slice's mean register arrival,
+# covers the wire to the response collector's read gates, the gate's enable
+# setup and the gate's clock coming ahead of its registers. In signoff-02 the
+# read gates took their clocks at 312 to 340 ps and their registers at 425 to
+# 436 ps at SS, against 415 to 440 ps for the slices' mean, and the top used
+# 204.5 and 202.9 ps of the budget at u_slice1 and u_slice3, with the wire
+# 1.4 ps of it. Each gate whose enable comes from a slice output, straight or
+# through buffers, therefore gets one more delay buffer on its clock pin,
+# about 25 ps at SS, which takes its registers as much later, within the
+# slices' own spread (389 to 460 ps at SS in signoff-02).
+proc enable_source {inst} {
+    set net [[$inst findITerm ENA] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+            return [$master getName]
+        }
+        if {![string match BUF* [$master getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set return_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[enable_source $inst] ne "mdf_slice"} continue
+    set pin [get_pins [$inst getName]/CLK]
+    lassign [$inst getLocation] x y
+    set name [string map {\\ "" / _ . _ \[ _ \] _} [$inst getName]]_return_delay
+    insert_buffer -buffer_cell $cts_delay_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
+    incr return_gates
+}
+utl::info FLW 73 "Clock gates enabled from a slice output: $return_gates given one more delay buffer."
 repair_clock_nets
 detailed_placement
