@@ -43,12 +43,158 @@ proc eco_misses {} {
     return [list $slew_pins $setup $hold]
 }
 
+# ------------------------------------------------------------------------------
+# Hold delay cells that the routed database does not need
+# ------------------------------------------------------------------------------
+
+# Hold repair at the tree and route stages works on estimated wires and on
+# the reference register that the constraints chose then, and it can leave a
+# path more hold delay than the extracted database needs. In signoff-02 the
+# top's path from desc_data[78] into head_word[78] kept three HB2xp67 cells
+# and 24.5 ps of setup slack at SS, with 72.2 ps of hold slack at FF: flat
+# timing, which counts the block pins' external delays from a later register,
+# read -1.4 ps. On a level that sets eco_trim_setup_margin, each path with
+# less setup slack than that margin gives up its delay cells, largest delay
+# at the fast corner first, as long as the hold slack through every cell
+# taken, less the delay of all cells taken, stays at the hold margin plus
+# eco_trim_guard at every corner. A path that shares a cell with a path
+# already judged is left as it is.
+
+# Earliest arrival at a pin, in ps, by corner: the later of its rise and fall.
+proc eco_min_arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge min]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set corner [lindex [$path tag] 1]
+            set time [expr {[$path arrival] * 1e12}]
+            if {![dict exists $found $corner $edge] || $time < [dict get $found $corner $edge]} {
+                dict set found $corner $edge $time
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# The delay of a buffer by corner, the larger of its rise and fall.
+proc eco_buffer_delays {inst_name} {
+    set in [eco_min_arrivals [get_pins $inst_name/A]]
+    set out [eco_min_arrivals [get_pins $inst_name/Y]]
+    set delays {}
+    foreach corner $::session_corners {
+        set delay 0.0
+        foreach edge {rise fall} {
+            if {[dict exists $in $corner $edge] && [dict exists $out $corner $edge]} {
+                set delay [expr {max($delay, [dict get $out $corner $edge] - [dict get $in $corner $edge])}]
+            }
+        }
+        dict set delays $corner $delay
+    }
+    return $delays
+}
+
+# The worst hold slack through a pin at one corner, in ps.
+proc eco_hold_through {pin corner} {
+    set ends [find_timing_paths -through $pin -path_delay min -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        return Inf
+    }
+    return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc eco_trim_candidates {setup_margin hold_margin guard} {
+    # The path ends go stale at the next search, so each is read first.
+    set listed {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+            -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL"} continue
+            set inst [$db_pin getInst]
+            if {[[$inst getMaster] getName] ni $::hold_delay_cells} continue
+            if {[$inst getName] ni $cells} {
+                lappend cells [$inst getName]
+            }
+        }
+        if {[llength $cells] > 0} {
+            lappend listed [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] $cells]
+        }
+    }
+
+    set seen {}
+    set chosen {}
+    foreach item $listed {
+        lassign $item end_name setup cells
+        set shared 0
+        foreach cell $cells {
+            if {$cell in $seen} {
+                set shared 1
+            }
+        }
+        lappend seen {*}$cells
+        if {$shared} continue
+        # What the path's delay cells may give up at each corner
+        set room {}
+        set delays {}
+        foreach cell $cells {
+            dict set delays $cell [eco_buffer_delays $cell]
+            foreach corner $::session_corners {
+                set hold [eco_hold_through [get_pins $cell/Y] $corner]
+                set spare [expr {$hold - $hold_margin - $guard}]
+                if {![dict exists $room $corner] || $spare < [dict get $room $corner]} {
+                    dict set room $corner $spare
+                }
+            }
+        }
+        # The cell with the largest delay at the fast corner goes first.
+        set fast [lindex $::session_corners end]
+        set order [lsort -real -decreasing -index 1 [lmap cell $cells {list $cell [dict get $delays $cell $fast]}]]
+        set used [dict map {corner spare} $room {expr {0.0}}]
+        set taken {}
+        foreach entry $order {
+            set cell [lindex $entry 0]
+            set fits 1
+            foreach corner $::session_corners {
+                if {[dict get $used $corner] + [dict get $delays $cell $corner] > [dict get $room $corner]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} continue
+            foreach corner $::session_corners {
+                dict set used $corner [expr {[dict get $used $corner] + [dict get $delays $cell $corner]}]
+            }
+            lappend taken $cell
+        }
+        if {[llength $taken] == 0} continue
+        lappend chosen {*}$taken
+        set rooms [join [lmap corner $::session_corners {format "%s %.1f" $corner [dict get $room $corner]}] ", "]
+        utl::info FLW 87 [format "%s: setup %.1f ps; %d of its %d delay cells out (%s); hold room %s ps." \
+            $end_name $setup [llength $taken] [llength $cells] [join $taken " "] $rooms]
+    }
+    return $chosen
+}
+
 eco_extract $build/reports/eco_before.spef
 report_corners $build/reports/eco_before_corners.txt
 report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_electrical.txt
 lassign [eco_misses] slew_pins setup_wns hold_wns
 utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
     $slew_pins $setup_wns $hold_wns]
+
+if {![info exists eco_trim_guard]} {
+    set eco_trim_guard 5.0
+}
+set trim_cells {}
+if {[info exists eco_trim_setup_margin]} {
+    set trim_cells [eco_trim_candidates $eco_trim_setup_margin $route_hold_margin $eco_trim_guard]
+    utl::info FLW 88 [format "Delay cells to take out: %d (setup margin %.1f ps, hold margin %.1f + %.1f ps)." \
+        [llength $trim_cells] $eco_trim_setup_margin $route_hold_margin $eco_trim_guard]
+}
 
 # ------------------------------------------------------------------------------
 # Repairs
@@ -82,7 +228,7 @@ if {![info exists eco_slew_margin]} {
 }
 set eco_hold_margin $route_hold_margin
 
-if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0} {
+if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0 && [llength $trim_cells] == 0} {
     # The file is copied, not written from this session, because extraction
     # drops the router's patches from the wires in memory. Written after it,
     # the database lost every min-area patch, and sign-off's routing check
@@ -96,6 +242,9 @@ if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0} {
 
 lassign [eco_snapshot] places_before nets_before
 remove_fillers
+if {[llength $trim_cells] > 0} {
+    remove_buffers {*}$trim_cells
+}
 global_route -start_incremental
 
 # Unchanged cells stay where they are, and only new or resized cells move.
@@ -181,7 +330,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-utl::info FLW 82 "ECO: $changed cells new, moved or resized, $rerouted nets to route again."
+utl::info FLW 82 "ECO: $changed cells new, moved or resized, [llength $trim_cells] delay cells taken out, $rerouted nets to route again."
 
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 

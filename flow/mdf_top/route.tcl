@@ -30,6 +30,14 @@ set route_extra_adjustments {}
 set route_setup_margin 40
 set route_hold_margin  12
 
+# The ECO stage takes out the hold delay cells that a path with less setup
+# slack than the route margin does not need on the extracted database. Flat
+# timing counts the block pins' external delays from the mean arrival of
+# every register, 25.8 ps later at SS than the register that the top's own
+# constraints pick (427.0 against 401.2 ps in signoff-02), so a path into the
+# top from a block pin needs that much more setup slack than the top reads.
+set eco_trim_setup_margin $route_setup_margin
+
 # The ECO stage repairs slew 25% inside the limit. After its repair at 10%,
 # the top's nets were all routed again, and three pins came out up to 11%
 # over the limit at SS (signoff-01).
@@ -220,5 +228,61 @@ if {[info commands stock_repair_design] eq ""} {
         stock_repair_design {*}$args
         detailed_placement
         buffer_lookup_crossings
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reset budgets of the partitions
+# ------------------------------------------------------------------------------
+
+# A partition view times its rst_n pin against the partition's own first
+# register, which leaves the top more than 400 ps, so no repair in the flow
+# held the top to the reset budget: in signoff-02 the lookup's reset took
+# 281.9 ps of its 250 ps budget at SS, through a BUFx2 at the end of a long
+# wire. The partitions' sign-off constraints give rst_n 250 ps (lookup) and
+# 310 ps (slice) from the partition's mean register arrival, which the top's
+# registers are balanced to. The route and ECO stages therefore bound the
+# data path into each partition's rst_n to its budget less
+# route_budget_margin, counted without clock latency. The bound replaces the
+# view's setup check on that pin, which it is tighter than, and takes the
+# view's own setup time, which is negative (-35.4 ps for the lookup at SS,
+# top-route-05), so the bound is set once, read back from the path's
+# required time, and set again with that setup time taken out. These bounds
+# are the flow's own and are not in the sign-off constraints.
+set route_reset_budgets {mdf_lookup 250 mdf_slice 310}
+set route_budget_margin 20
+
+proc apply_reset_budgets {} {
+    if {[info exists ::reset_budgets_applied]} return
+    set ::reset_budgets_applied 1
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::route_reset_budgets $master]} continue
+        set pin [get_pins [$inst getName]/rst_n]
+        set bound [expr {[dict get $::route_reset_budgets $master] - $::route_budget_margin}]
+        set_max_delay $bound -ignore_clock_latency -to $pin
+        set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            utl::error FLW 92 "[get_full_name $pin]: no timed path to bound."
+        }
+        set required [expr {[[lindex $ends 0] data_required_time] * 1e12}]
+        set setup [expr {$bound - $required}]
+        set value $bound
+        if {$setup < 0} {
+            set value [expr {$bound + $setup}]
+            set_max_delay $value -ignore_clock_latency -to $pin
+        }
+        utl::info FLW 91 [format "%s: data path bound to %.1f ps (budget %.0f less %.0f), view setup %.1f ps." \
+            [get_full_name $pin] $bound [dict get $::route_reset_budgets $master] $::route_budget_margin $setup]
+    }
+}
+
+# The bounds go in at the first timing repair, after the stage has read the
+# flow constraints.
+if {[info commands stock_repair_timing] eq ""} {
+    rename repair_timing stock_repair_timing
+    proc repair_timing {args} {
+        apply_reset_budgets
+        stock_repair_timing {*}$args
     }
 }
