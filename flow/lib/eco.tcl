@@ -186,14 +186,26 @@ lassign [eco_misses] slew_pins setup_wns hold_wns
 utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
     $slew_pins $setup_wns $hold_wns]
 
+# A routed database with a miss is repaired with slew 10% inside the limit, or
+# the level's own eco_slew_margin, and hold to the level's route margin plus
+# 10 ps, because sign-off extracts again with its own rules and the repair
+# routes every net again. The repair sees estimated wires on the nets that it
+# changes: in top-route-05 it left resp_data[16]/SI of the top at +12.5 ps,
+# and after the new route extraction read -0.9 ps at SS. One without a miss
+# is kept.
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 10
+}
+set eco_hold_margin [expr {$route_hold_margin + 10.0}]
+
 if {![info exists eco_trim_guard]} {
     set eco_trim_guard 5.0
 }
 set trim_cells {}
 if {[info exists eco_trim_setup_margin]} {
-    set trim_cells [eco_trim_candidates $eco_trim_setup_margin $route_hold_margin $eco_trim_guard]
+    set trim_cells [eco_trim_candidates $eco_trim_setup_margin $eco_hold_margin $eco_trim_guard]
     utl::info FLW 88 [format "Delay cells to take out: %d (setup margin %.1f ps, hold margin %.1f + %.1f ps)." \
-        [llength $trim_cells] $eco_trim_setup_margin $route_hold_margin $eco_trim_guard]
+        [llength $trim_cells] $eco_trim_setup_margin $eco_hold_margin $eco_trim_guard]
 }
 
 # ------------------------------------------------------------------------------
@@ -219,14 +231,6 @@ proc eco_snapshot {} {
     return [list $places $nets]
 }
 
-# A routed database with a miss is repaired with slew 10% inside the limit, or
-# the level's own eco_slew_margin, and hold to the level's route margin,
-# because sign-off extracts again with its own rules and the repair routes
-# every net again. One without a miss is kept.
-if {![info exists eco_slew_margin]} {
-    set eco_slew_margin 10
-}
-set eco_hold_margin $route_hold_margin
 
 if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0 && [llength $trim_cells] == 0} {
     # The file is copied, not written from this session, because extraction
