@@ -45,3 +45,4 @@ signoff-02,mdf_lookup,6_final and GDS of signoff-01 kept (the ECO stage found no
 signoff-02,mdf_top,pass 1: 6_final and GDS routed within M7; whole sign-off run FAIL on slew (12 pins at the lookup's east edge),3.1,0.0,12.8,0,0,943.6,5813,,6926bd0
 signoff-02,mdf_top,pass 2: 6_final and GDS with detour chains across the lookup; whole sign-off run PASS (29) and release PASS (30),15.0,0.0,11.0,0,0,958.2,5901,,2106894
 flat-04,all levels,flat timing and clock tree over both levels of signoff-02 pass 2 (func SS setup at the top -1.4 ps; clock tree passes; skew 72.0 ps),-1.4,,6.8,,,,,,2106894
+top-route-05,mdf_top,6_final in a trial build (read gates of slice enables delayed one BUFx4; reset bound; ECO trim found nothing); flow hold -0.9 ps at SS; flat func SS top +28.3 ps and port budget pass against the partitions of signoff-02,36.8,0.0,-0.9,0,0,961.0,5937,,e982802
