@@ -29,16 +29,16 @@ mdf_slice,timed_endpoints,19095
 mdf_slice,wire_length_um,150289
 mdf_top,bench_copy_rate_gcps,4.2508
 mdf_top,bench_first_copy_cycles,15
-mdf_top,cell_area_um2,958.183
+mdf_top,cell_area_um2,1032.92
 mdf_top,core_area_um2,78263.1
 mdf_top,die_area_um2,78634
 mdf_top,excepted_endpoints,4
 mdf_top,exceptions,6
-mdf_top,hold_slack_ns,0.010961
+mdf_top,hold_slack_ns,0.012204
 mdf_top,max_delays_ns,0.941
 mdf_top,period_ns,0.941
-mdf_top,power_mw,102.664
-mdf_top,setup_slack_ns,0.015039
+mdf_top,power_mw,102.717
+mdf_top,setup_slack_ns,0.035459
 mdf_top,synth_cells,3391
 mdf_top,timed_endpoints,8012
-mdf_top,wire_length_um,149269
+mdf_top,wire_length_um,150567
