@@ -200,57 +200,60 @@ top, so 93 of the 95 station pins carry timed paths.
 |                          |     |       |        | first  | second |          | share | SS     | FF     | SS       | FF       |
 |                          |     |       |        |        |        |          |       | before | before | after    | after    |
 +==========================+=====+=======+========+========+========+==========+=======+========+========+==========+==========+
-| ``slot_valid``,          | in  | 350   | 320    | 293.4  | 323.4  | u_slice0 | 267.5 | 310.0  | 32.0   | 389.4    | 13.7     |
+| ``slot_valid``,          | in  | 350   | 320    | 293.4  | 323.4  | u_slice0 | 267.5 | 310.0  | 32.0   | 384.6    | 16.3     |
 | ``slot_data``,           |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-| ``slice_id``             |     |       |        |        |        | u_slice1 | 281.4 | 297.8  | 59.5   | 373.5    | 39.2     |
+| ``slice_id``             |     |       |        |        |        | u_slice1 | 281.4 | 297.8  | 59.5   | 372.5    | 34.1     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice2 | 267.4 | 310.1  | 47.9   | 367.8    | 31.3     |
+|                          |     |       |        |        |        | u_slice2 | 267.4 | 310.1  | 47.9   | 363.0    | 29.4     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice3 | 281.2 | 298.0  | 59.2   | 373.5    | 39.4     |
+|                          |     |       |        |        |        | u_slice3 | 281.2 | 298.0  | 59.2   | 372.5    | 33.7     |
 +--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
-| ``rst_n``                | in  | 600   | 310    | 123.5  | 413.5  | u_slice0 | 235.2 | 447.5  | 141.2  | 465.2    | 113.6    |
+| ``rst_n``                | in  | 600   | 310    | 123.5  | 413.5  | u_slice0 | 235.2 | 447.5  | 141.2  | 513.6    | 102.8    |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice1 | 279.8 | 392.3  | 187.9  | 406.8    | 164.9    |
+|                          |     |       |        |        |        | u_slice1 | 279.8 | 392.3  | 187.9  | 451.2    | 150.9    |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice2 | 233.8 | 449.2  | 139.7  | 447.1    | 123.9    |
+|                          |     |       |        |        |        | u_slice2 | 233.8 | 449.2  | 139.7  | 496.5    | 112.5    |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice3 | 279.1 | 393.1  | 187.3  | 407.6    | 164.3    |
+|                          |     |       |        |        |        | u_slice3 | 279.1 | 393.1  | 187.3  | 451.8    | 150.5    |
 +--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
-| ``copy_credit``          | in  | 620   | 520    | 114.2  | 214.2  | u_slice0 | 480.3 | 184.5  | 88.6   | 214.7    | 68.5     |
+| ``copy_credit``          | in  | 620   | 520    | 114.2  | 214.2  | u_slice0 | 480.3 | 184.5  | 88.6   | 198.4    | 78.1     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice1 | 437.3 | 270.9  | 34.8   | 281.6    | 34.5     |
+|                          |     |       |        |        |        | u_slice1 | 437.3 | 270.9  | 34.8   | 223.0    | 58.1     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice2 | 464.5 | 212.3  | 68.6   | 192.4    | 88.1     |
+|                          |     |       |        |        |        | u_slice2 | 464.5 | 212.3  | 68.6   | 190.0    | 90.5     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice3 | 440.3 | 266.2  | 37.3   | 276.5    | 37.2     |
+|                          |     |       |        |        |        | u_slice3 | 440.3 | 266.2  | 37.3   | 275.8    | 38.7     |
 +--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
-| ``copy_valid``,          | out | 680   | 700    | 16.5   | -3.5   | u_slice0 | 667.1 | 91.1   | 100.2  | 91.5     | 106.2    |
+| ``copy_valid``,          | out | 680   | 700    | 16.5   | -3.5   | u_slice0 | 667.1 | 91.1   | 100.2  | 79.9     | 105.4    |
 | ``copy_data``,           |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-| ``copy_link_up``         |     |       |        |        |        | u_slice1 | 574.3 | 194.1  | 54.3   | 194.4    | 62.1     |
+| ``copy_link_up``         |     |       |        |        |        | u_slice1 | 574.3 | 194.1  | 54.3   | 195.4    | 60.9     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice2 | 644.9 | 102.2  | 97.5   | 84.5     | 98.5     |
+|                          |     |       |        |        |        | u_slice2 | 644.9 | 102.2  | 97.5   | 117.7    | 94.4     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice3 | 516.9 | 189.4  | 56.5   | 186.5    | 67.5     |
+|                          |     |       |        |        |        | u_slice3 | 516.9 | 189.4  | 56.5   | 187.3    | 65.9     |
 +--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
-| ``rd_valid``,            | out | 400   | 200    | 150.7  | 350.7  | u_slice0 | 161.1 | 473.1  | 1.0    | 551.7    | 33.5     |
+| ``rd_valid``,            | out | 400   | 200    | 150.7  | 350.7  | u_slice0 | 161.1 | 473.1  | 1.0    | 557.7    | 18.2     |
 | ``rd_data``,             |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-| ``queue_free``,          |     |       |        |        |        | u_slice1 | 167.4 | 429.4  | -0.9   | 518.4    | 27.5     |
+| ``queue_free``,          |     |       |        |        |        | u_slice1 | 167.4 | 429.4  | -0.9   | 517.4    | 14.4     |
 | ``init_done``            |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice2 | 160.6 | 477.2  | 2.3    | 552.7    | 21.8     |
+|                          |     |       |        |        |        | u_slice2 | 160.6 | 477.2  | 2.3    | 576.7    | 11.4     |
 |                          |     |       |        |        |        +----------+-------+--------+--------+----------+----------+
-|                          |     |       |        |        |        | u_slice3 | 166.5 | 433.0  | -1.9   | 493.4    | 29.6     |
+|                          |     |       |        |        |        | u_slice3 | 166.5 | 433.0  | -1.9   | 492.0    | 17.4     |
 +--------------------------+-----+-------+--------+--------+--------+----------+-------+--------+--------+----------+----------+
 
 The after columns come from ``make check-port-budget`` in the clean run
-signoff-02, on the levels hardened against the second budgets and the top
-routed within M7. In that run the return outputs of u_slice1 and u_slice3, the
-east column, took 204.5 and 202.9 ps of top share against the second budget of
-200 ps (209.1 and 206.8 ps in signoff-01), and the lookup's reset input took
-281.9 ps against 250 ps. Their flat setup slack is still 518.4, 493.4 and
-409.8 ps, so the paths pass, but the budget does not hold for every instance.
-The return share is mostly the response collector's clock gates: the setup of
-a gate's enable (60 to 70 ps at SS) and the gate's clock, which comes about
-90 ps ahead of its registers. Both misses are listed in the pending list.
+signoff-03, on the levels hardened against the second budgets and the top
+routed within M7. Every group of every instance is within its second budget
+at SS and at FF. In signoff-02 the return outputs of u_slice1 and u_slice3
+took 204.5 and 202.9 ps of top share against 200 ps, and the lookup's reset
+input 281.9 ps against 250 ps. The return share is mostly the response
+collector's read gates: the setup of a gate's enable (60 to 70 ps at SS) and
+the gate's clock, which comes about 100 ps ahead of its registers. Each gate
+enabled from a slice now has one more BUFx4 on its clock pin, and the top's
+route and ECO stages bound the data path into each ``rst_n`` to its budget
+less 20 ps (BonettePass-MDF specification, sections 7 and 8.4). In
+signoff-03 the return shares are 169.6 to 176.5 ps and the lookup's reset
+share is 202.5 ps at SS.
 
 The lookup record is listed below in the same form, for its one instance
 u_lookup.
@@ -259,9 +262,9 @@ u_lookup.
 Lookup ports                              Dir  First  Second  Inside  Inside  Top    Setup SS  Hold FF  Setup SS          Hold FF
                                                               first   second  share  before    before   after             after
 ========================================  ===  =====  ======  ======  ======  =====  ========  =======  ================  ================
-``req_valid``, ``req_data``               in   350    230     276.6   396.6   196.1  430.2     54.6     480.3             29.9
-``rst_n``                                 in   600    250     117.0   467.0   213.2  476.2     126.7    409.8             143.1
-``res_valid``, ``res_data``               out  500    410     165.7   255.7   371.8  363.3     74.1     400.7             85.5
+``req_valid``, ``req_data``               in   350    230     276.6   396.6   196.1  430.2     54.6     488.7             30.6
+``rst_n``                                 in   600    250     117.0   467.0   213.2  476.2     126.7    496.7             112.4
+``res_valid``, ``res_data``               out  500    410     165.7   255.7   371.8  363.3     74.1     409.9             85.4
 ``rd_valid``, ``rd_data``, ``init_done``  out  400    290     112.4   222.4   256.1  401.9     42.9     395.0             29.5
 ========================================  ===  =====  ======  ======  ======  =====  ========  =======  ================  ================
 

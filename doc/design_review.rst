@@ -178,10 +178,12 @@ The faults are listed below.
 2 Changes after layout
 ======================
 
-One change to the plan came from the routed top, and its row is listed below
-in the same form. It keeps the plan's route for the clock branch to the west
-strip, round the lookup through the free top region beside it, and changes
-how the branch and the top's west-east nets are built along it.
+Two changes to the plan came from the routed top, and their rows are listed
+below in the same form. L1 keeps the plan's route for the clock branch to the
+west strip, round the lookup through the free top region beside it, and
+changes how the branch and the top's west-east nets are built along it. L2
+changes the top's flow, not its constraints, so that the top keeps to the
+budgets that flat timing and the port budget check count.
 
 .. list-table::
    :header-rows: 1
@@ -217,4 +219,23 @@ how the branch and the top's west-east nets are built along it.
        line over the lookup and left to the legalizer to move to its edge,
        get chains of buffers along the same detour.
      - Runs top-route-04 and signoff-02
+   * - L2
+     - With every level signed off, two of the project's own checks failed
+       at the top (run signoff-02). Flat timing read -1.4 ps at SS on
+       ``desc_data[78]`` into ``head_word[78]``, through three hold delay
+       cells, while the top alone read +24.5 ps: flat timing counts the
+       block pins' external delays from a register 25.8 ps later than the
+       top's constraints do. The port budget failed on the lookup's reset
+       input (281.9 ps of 250), which no repair saw because the view's setup
+       check left the top 439.5 ps, and on the east column's return outputs
+       (204.5 and 202.9 ps of 200), of which the collector's read gates took
+       all but 1.4 ps.
+     - medium
+     - The ECO stage takes out hold delay cells that a path under the route's
+       40 ps setup margin does not need on the extracted database, and
+       repairs hold 10 ps above the route margin. The top's route and ECO
+       stages bound the data path into each partition's ``rst_n`` to its
+       budget less 20 ps. Each read gate enabled from a slice gets one more
+       BUFx4 on its clock pin (specification, sections 7, 8.4 and 12).
+     - Runs top-route-05 and signoff-03
 

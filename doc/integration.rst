@@ -112,26 +112,26 @@ flat range of the top registers starts above the sign-off mean.
 ===============================================  =================  ==============
 Figure                                           Value              Run
 ===============================================  =================  ==============
-Top registers, mean arrival from ``clk``         381.6 ps           signoff-02
-Top port registers, farthest from that mean      23.2 ps            signoff-02
-Top registers, earliest to latest (flat)         388.3 to 437.2 ps  signoff-02
-Slice clock ports                                177.2 to 201.4 ps  signoff-02
-Slice registers, mean from the slice port        230.3 ps           signoff-02
-Slice port registers, farthest from that mean    17.0 ps            signoff-02
-Lookup clock port                                213.8 ps           signoff-02
-Latest sink over both levels                     460.3 ps           signoff-02
-Skew over both levels                            72.0 ps            signoff-02
+Top registers, mean arrival from ``clk``         385.6 ps           signoff-03
+Top port registers, farthest from that mean      38.3 ps            signoff-03
+Top registers, earliest to latest (flat)         391.0 to 457.5 ps  signoff-03
+Slice clock ports                                177.8 to 202.1 ps  signoff-03
+Slice registers, mean from the slice port        230.3 ps           signoff-03
+Slice port registers, farthest from that mean    17.0 ps            signoff-03
+Lookup clock port                                215.1 ps           signoff-03
+Latest sink over both levels                     461.0 ps           signoff-03
+Skew over both levels                            70.5 ps            signoff-03
 ===============================================  =================  ==============
 
 The insertion delay from the tap to the registers of the parser and of the
 queue manager must equal the block's insertion delay from the tap, which is the
 wire from the tap to ``clk`` plus the mean arrival of the top registers in the
 table. The east-edge registers arrive at about the same time, because the slice
-port arrival and the slice mean add up to about 407 to 432 ps, against 388.3
-to 437.2 ps at the top's own registers. Any difference between the block's
+port arrival and the slice mean add up to about 408 to 432 ps, against 391.0
+to 457.5 ps at the top's own registers. Any difference between the block's
 latency and a neighbour's is taken from the budget of the ports between them.
-At FF the latest sink over both levels is 289.9 ps and the skew 51.0 ps (run
-signoff-02). The insertion delay is shared between the levels as
+At FF the latest sink over both levels is 290.4 ps and the skew 51.3 ps (run
+signoff-03). The insertion delay is shared between the levels as
 BonettePass-MDF specification, section 7, describes.
 
 4 Reset and link-up
@@ -406,9 +406,10 @@ credit input from flat timing. The full table is
 9 Sign-off state
 ================
 
-Every level's whole sign-off run gives SIGNOFF PASS (run signoff-02). Two of
-the project's own checks still fail: flat timing at the top, by 1.4 ps at SS on
-a descriptor input, and the port budget on the lookup's reset input and the
-east column's return outputs. An integrator who times the block flat should
-read the descriptor inputs' setup from that run. The sign-off state and every
-known miss are given in the README and the sign-off pending list.
+Every level's whole sign-off run gives SIGNOFF PASS (run signoff-03, a
+``make signoff`` from a clean checkout), and every one of the project's own
+checks passes, flat timing in both modes at both corners and the port budget
+at SS and FF among them. The pending list is empty. The latest of the top's
+port registers, behind the response collector's read gates, comes 38.3 ps
+after the top's mean at SS, against 47.05 ps. The sign-off state and what is
+still open are given in the README.

@@ -324,9 +324,9 @@ about 8 ps by the layer's estimate, about 31 ps over the four segments, of the
 flat timing (the early path, derated by 5%). The delay chains, the local trees
 and the partitions' own trees are all buffer trees. Cell delay scales alike on
 every branch between SS and FF, so the balance set at SS holds at FF within
-the spread of the cells: the top's registers span 388.3 to 437.2 ps at SS and
-238.9 to 261.4 ps at FF, and the skew over both levels is 72.0 ps at SS and
-51.0 ps at FF, with 460.3 ps of insertion at SS (run signoff-02). An earlier
+the spread of the cells: the top's registers span 391.0 to 457.5 ps at SS and
+239.2 to 272.6 ps at FF, and the skew over both levels is 70.5 ps at SS and
+51.3 ps at FF, with 461.0 ps of insertion at SS (run signoff-03). An earlier
 branch round the lookup's south side, 376 um of wire and five buffers, came at
 496 ps and needed chains of up to seven BUFx4 cells on the other branches (run
 top-route-02), and a branch over the lookup on M8 broke the top routing layer
@@ -337,6 +337,18 @@ net along the straight line between its pins, which for such a net lies
 over the lookup, so after each repair of slew the top's route and ECO stages
 give every net whose straight line crosses the lookup a chain of BUFx6f
 cells along the same detour, one every 60 um or less.
+
+The response collector's five read gates take their enables straight from the
+partitions' ``rd_valid`` outputs. A gate's clock comes about 100 ps ahead of
+its 64 registers, and the slice's return budget counts, from the slice's mean
+register arrival, the wire to the gate, the gate's enable setup (60 to 70 ps
+at SS) and that lead. Each of the four gates enabled from a slice therefore
+has one more BUFx4 on its clock pin, about 25 ps at SS, which takes the gate
+and its registers later by as much. Before the delay those registers came at
+425 to 436 ps at SS and the top took 204.5 ps of the 200 ps budget at
+u_slice1 (run signoff-02). With it they come at 448.1 to 456.5 ps, below the
+slices' latest register at 461.0 ps, and the top takes 169.6 to 176.5 ps of
+the budget (run signoff-03).
 
 8 Port and partition budgets
 ============================
@@ -421,6 +433,17 @@ level, ``rst_n`` is bounded by a maximum delay of one period (941 ps) to the
 synchronizer, without a hold check, because the synchronizer takes it at any
 time. No other exception is planned, and any that is added carries a written
 reason in the SDC.
+
+The top's flow, not its sign-off constraints, adds one bound of its own. A
+partition's view times ``rst_n`` against the partition's first register,
+which leaves the top more than 400 ps of setup slack, so no repair kept the
+top to the reset budget, and the lookup's reset took 281.9 ps of its 250 ps
+(run signoff-02). The route and ECO stages of the top therefore bound the
+data path into each partition's ``rst_n`` to its budget less 20 ps, as a
+maximum delay without clock latency. The reset distribution register is
+balanced to the partitions' mean arrival, so the bound counts from where the
+budget does. It replaces the view's setup check on that one pin, and is
+tighter than it. With it the lookup's reset takes 202.5 ps (run signoff-03).
 
 8.5 Rebudget
 ------------
@@ -665,6 +688,18 @@ Top         M1 to M7       M7 straps to the partitions, M8 and M9 straps
 The specification's top routing layer for signals and the clock is M7, and
 the top's signals route on M2 to M7 and its clock on M6 and M7. M8 and M9
 carry only the grid, M8 with straps every 12.5 um.
+
+The ECO stage repairs the routed database on extracted parasitics: slew, then
+hold to 10 ps above the route's hold margin, because the repair sees
+estimated wires on the nets that it changes. Before it repairs, it takes out
+hold delay cells that an earlier stage put on estimated wires where the
+extracted database no longer needs them: on the top, a path with less than
+40 ps of setup slack gives up such cells as long as the hold slack through
+them, less their delay, stays 5 ps above the ECO's hold margin at both
+corners. A path into the top from a block pin needs that setup slack, since
+flat timing counts the block pins' external delays from the mean arrival of
+every register, which the slices dominate, and the top's own constraints
+from that of the top's registers: 25.8 ps apart at SS in signoff-02.
 
 SLVT cells are at most 28% of the cells. The limit is counted over the placed
 design and is also held at each level, to keep the levels independent.
