@@ -46,7 +46,7 @@ signoff-02,mdf_top,pass 1: 6_final and GDS routed within M7; whole sign-off run 
 signoff-02,mdf_top,pass 2: 6_final and GDS with detour chains across the lookup; whole sign-off run PASS (29) and release PASS (30),15.0,0.0,11.0,0,0,958.2,5901,,2106894
 flat-04,all levels,flat timing and clock tree over both levels of signoff-02 pass 2 (func SS setup at the top -1.4 ps; clock tree passes; skew 72.0 ps),-1.4,,6.8,,,,,,2106894
 top-route-05,mdf_top,6_final in a trial build (read gates of slice enables delayed one BUFx4; reset bound; ECO trim found nothing); flow hold -0.9 ps at SS; flat func SS top +28.3 ps and port budget pass against the partitions of signoff-02,36.8,0.0,-0.9,0,0,961.0,5937,,e982802
-signoff-03,mdf_slice,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27),13.0,0.0,6.8,0,0,3027.4,18678,59.9,00d40b0
-signoff-03,mdf_lookup,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27),153.9,0.0,6.2,0,0,1342.8,8800,61.7,00d40b0
-signoff-03,mdf_top,6_final and GDS from a clean checkout with the read-gate delay, reset bound and ECO hold margin of 22 ps; whole sign-off run PASS (29),35.5,0.0,12.2,0,0,1032.9,6923,,00d40b0
+signoff-03,mdf_slice,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27) and release PASS (28),13.0,0.0,6.8,0,0,3027.4,18678,59.9,00d40b0
+signoff-03,mdf_lookup,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,00d40b0
+signoff-03,mdf_top,6_final and GDS from a clean checkout with the read-gate delay, reset bound and ECO hold margin of 22 ps; whole sign-off run PASS (29) and release PASS (30),35.5,0.0,12.2,0,0,1032.9,6923,,00d40b0
 flat-05,all levels,flat timing and clock tree over both levels of signoff-03 (pass in both modes at both corners; func SS setup at the top +24.0 ps; skew 70.5 ps); port budget passes,24.0,,6.8,,,,,,00d40b0

@@ -34,6 +34,18 @@ Pass         What was built, and the outcome                                   C
 The partitions' final databases are equal by SHA-256 to those of
 signoff-01 and signoff-02, so a clean build gives the same partitions. The
 top's tree stage gave the database of the trial top-route-05 exactly.
+Commit 00d40b0 changed only the ECO script, which is not an input of the
+stages before the ECO, so pass 2 kept the top's route stage of pass 1 by its
+unchanged stamp; one uninterrupted run at 00d40b0 builds those stages from
+the same inputs. That was not run as one invocation.
+
+In pass 2 the partitions' ECO stage ran twice, once in the partitions' step
+and again under the top's make, and copied the same routed database both
+times. The kept database is copied with the routed database's date, which is
+older than the stage's stamp, so make runs the stage again on every call.
+This costs about two minutes a call and changes no result; it is left for a
+later change to the ECO script, which would change the ECO stage's inputs of
+every level.
 
 2 Top
 =====
@@ -109,6 +121,10 @@ Negative cases         All six pass
 =====================  ==========================================================
 
 ``make signoff`` ended with 8 passed, 0 failed.
+
+``signoff run --release`` was then made on every level from the same build,
+each with its own ``--out``: SIGNOFF PASS for mdf_slice (28), mdf_lookup (28)
+and mdf_top (30).
 
 5 Before and after
 ==================

@@ -11,21 +11,22 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level of run signoff-02: the lookup at
+The picture shows the routed top level of run signoff-03: the lookup at
 half height beside the west strip, the four slices in two columns on either
 side of the spine, and the spine from the lookup's east edge to the east edge
 of the die. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout built from commit 2106894, whose RTL, constraints
+Release 1.2 is the layout built from commit 00d40b0, whose RTL, constraints
 and flow its figures come from. The commits after it change only documents,
-run records and the pending list. The figures are those of run signoff-02, a
-`make signoff` in the clone of the clean run signoff-01, in which make rebuilt
-only the stages whose inputs had changed (`runs/signoff-02.rst` gives its two
-passes). The partitions' final databases are those of signoff-01: the new ECO
-script found nothing to repair in them and kept their routed databases.
-Every level's `signoff run` ends in SIGNOFF PASS:
+run records and the pending list. The figures are those of run signoff-03, a
+`make signoff THREADS=8` in a fresh clone with `build/` linked to an empty
+folder and an empty home folder (`runs/signoff-03.rst` gives its two passes;
+the second, after one commit to the ECO stage, rebuilt only the stages whose
+inputs had changed). The partitions' final databases are equal by SHA-256 to
+those of signoff-01. Every level's `signoff run` ends in SIGNOFF PASS, and
+every own check of `make signoff` passes:
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -34,50 +35,34 @@ Every level's `signoff run` ends in SIGNOFF PASS:
 | `mdf_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 The `--release` runs were made from the same build, each with its own `--out`
-under `build/signoff/release`.
-
-Two of the project's own checks still fail, and are listed in
-`signoff/pending`:
-
-- Flat timing: setup at the top is -1.4 ps at SS in `func`, from
-  `desc_data[78]` into `head_word[78]` through three hold delay cells that
-  hold repair put on the descriptor input. The top alone reads +15.0 ps in
-  sign-off. Flat timing counts the block pins' external delays from the mean
-  arrival of every register, which the slices dominate, and the top's own
-  constraints from that of the top's registers.
-- Port budget: at SS the lookup's reset input takes 281.9 ps of top share
-  against 250 ps, and the return outputs of u_slice1 and u_slice3 take 204.5
-  and 202.9 ps against 200 ps. Their flat setup slack is 409.8, 518.4 and
-  493.4 ps. The return share is mostly the response collector's clock gates:
-  the setup of a gate's enable and the gate's clock, which comes about 90 ps
-  ahead of its registers.
+under `build/signoff/release`. The pending list is empty.
 
 ## Targets and results
 
-Each figure below is from run signoff-02 unless the row names another run.
+Each figure below is from run signoff-03 unless the row names another run.
 Runs are listed in `runs/runs.csv` and recorded in `runs/`, and the sign-off
 figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off, whole run | SIGNOFF PASS | slice PASS (27), lookup PASS (27), top PASS (29) |
-| Setup, every mode and corner, extracted | no violation | slice +13.0 ps, lookup +153.9 ps, top +15.0 ps (sign-off) |
-| Hold, every mode and corner | no violation | slice +6.8 ps, lookup +6.2 ps, top +11.0 ps (sign-off) |
-| Flat timing over both levels, func and shift, SS and FF | no violation | fails at the top in func at SS, -1.4 ps (listed); slices +82.9 ps, lookup +153.9 ps; shift and FF pass; worst hold slices +6.8 ps, lookup +8.1 ps at FF |
-| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 460.3 ps at SS (289.9 ps at FF), 258.9 ps inside a slice |
-| Skew over both levels | 100 ps | 72.0 ps at SS, 51.0 ps at FF |
-| Port registers to their mean arrival | 47.05 ps | slice 17.0 ps, lookup 18.4 ps, top 23.2 ps |
-| Clock slew at TT | 60 ps | slice 29.3 ps, lookup 27.9 ps, top 21.4 ps |
+| Setup, every mode and corner, extracted | no violation | slice +13.0 ps, lookup +153.9 ps, top +35.5 ps (sign-off) |
+| Hold, every mode and corner | no violation | slice +6.8 ps, lookup +6.2 ps, top +12.2 ps (sign-off) |
+| Flat timing over both levels, func and shift, SS and FF | no violation | passes; func SS setup top +24.0 ps, slices +82.9 ps, lookup +153.9 ps; worst hold slices +6.8 ps, lookup +8.1 ps, top +11.4 ps at FF |
+| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 461.0 ps at SS (290.4 ps at FF), 259.0 ps inside a slice |
+| Skew over both levels | 100 ps | 70.5 ps at SS, 51.3 ps at FF |
+| Port registers to their mean arrival | 47.05 ps | slice 17.0 ps, lookup 18.4 ps, top 38.3 ps |
+| Clock slew at TT | 60 ps | slice 29.3 ps, lookup 27.9 ps, top 20.7 ps |
 | Slew at SS | 320 ps | every level passes |
 | Top routing layer | M7 | passes: signals on M2 to M7, clock on M6 and M7 |
 | Static IR drop | 1% in a partition, 2% at the top, 3% summed | slice 0.38%, lookup 0.96%, top 0.98% (VDD) and 0.82% (VSS); at most 1.94% summed |
 | Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) |
 | First copy after acceptance | at most 18 cycles | 15 cycles |
-| Port budgets, second set | every instance within its budget | every group but the lookup's reset input (281.9 ps against 250) and the return outputs of u_slice1 and u_slice3 (204.5 and 202.9 ps against 200) (listed) |
+| Port budgets, second set | every instance within its budget | passes at SS and FF; lookup reset 202.5 ps of 250, slice return 169.6 to 176.5 ps of 200 at SS |
 | Scan shift through every chain | every bit back | 8, 8 and 48 chains pass on the final netlists |
 | Own checks' planted faults | each case fails on its fault | all six cases of `make checks-negative` pass |
 | Hand-off views read back | every view reads | 26 passed, 0 failed |
-| Cells | about 114,000 placed (plan) | 89,413 placed over all levels and copies, taps and fill left out (slice 18,678, lookup 8,800, top 5,901) |
+| Cells | about 114,000 placed (plan) | 90,435 placed over all levels and copies, taps and fill left out (slice 18,678, lookup 8,800, top 6,923) |
 | Plain channels | at most 12 um | 11.96 and 11.99 um |
 | SLVT share | at most 28% of cells | passes |
 | Outline | at most 79,000 um2 | 78,634 um2 (343.44 x 228.96 um) |
@@ -96,16 +81,19 @@ slice's tree was rebuilt so that its SRAMs hang on buffers of their own, which
 took its port-register skew from 72.8 ps to 17.0 ps. The top is balanced on
 views of the routed partitions. Its west clock branch runs round the lookup's
 north corner within M7 as one path of evenly spaced buffers, and the top's
-nets across the lookup get chains of buffers along the same detour. Its grid
-and bump model meet 2%. An ECO stage repairs the routed databases.
+nets across the lookup get chains of buffers along the same detour. The
+response collector's read gates enabled from a slice have one more clock
+delay buffer, and the top's flow bounds the data path into each partition's
+reset to its budget, so the top keeps to every port budget. Its grid and bump
+model meet 2%. An ECO stage repairs the routed databases, and takes out hold
+delay cells that a path short of setup margin does not need.
 
-Still open: flat timing misses setup at the top by 1.4 ps on a descriptor
-input, and the port budget fails on the lookup's reset input and the east
-column's return outputs, as listed above. The IR result rests on an assumed
-16 um bump pad on a centred 50 um array, which chip integration must confirm.
-The dead buffers that the scan restitch leaves in the top are kept, because
-their removal from the hierarchical netlist crashed repair. Every known miss
-is in `signoff/pending`, and the testbench's known weaknesses in
+Still open: the IR result rests on an assumed 16 um bump pad on a centred
+50 um array, which chip integration must confirm. The top's port-register
+skew is 38.3 ps against 47.05 ps, and the registers behind the delayed read
+gates set it. The dead buffers that the scan restitch leaves in the top are
+kept, because their removal from the hierarchical netlist crashed repair.
+The pending list is empty; the testbench's known weaknesses are in
 `doc/verification.rst`.
 
 ## Layout of the repository
