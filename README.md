@@ -93,8 +93,12 @@ Still open: the IR result rests on an assumed 16 um bump pad on a centred
 skew is 38.3 ps against 47.05 ps, and the registers behind the delayed read
 gates set it. The dead buffers that the scan restitch leaves in the top are
 kept, because their removal from the hierarchical netlist crashed repair.
-The pending list is empty; the testbench's known weaknesses are in
-`doc/verification.rst`.
+The top's ECO repairs hold 10 ps above its route margin and added 992 hold
+buffers in signoff-03. Make runs a partition's ECO stage again on every call
+when that stage kept the routed database, because the copy keeps the routed
+database's date; this takes about two minutes a call and changes no result
+(`runs/signoff-03.rst`). The pending list is empty; the testbench's known
+weaknesses are in `doc/verification.rst`.
 
 ## Layout of the repository
 
