@@ -97,7 +97,7 @@ The top's ECO repairs hold 10 ps above its route margin and added 992 hold
 buffers in signoff-03. Make runs a partition's ECO stage again on every call
 when that stage kept the routed database, because the copy keeps the routed
 database's date; this takes about two minutes a call and changes no result
-(`runs/signoff-03.rst`). The pending list is empty; the testbench's known
+(`runs/signoff-03.rst`). The ECO's step that takes out unneeded hold delay cells found none in signoff-03, so it has not yet removed a cell in a flow run; it was tried only in a session of its own on the routed top of signoff-02 (`runs/top-route-05.rst`). The pending list is empty; the testbench's known
 weaknesses are in `doc/verification.rst`.
 
 ## Layout of the repository
