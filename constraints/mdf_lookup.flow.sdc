@@ -25,11 +25,16 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Port drive and load
 # ------------------------------------------------------------------------------
 
+# Every data input arrives with the edge that the top holds at the partition's
+# pins, so the input checks, and the views written from them, are taken at it.
 # Set ::timing_model_view to 1 before reading this file to write a timing
-# view, because write_timing_model counts the driving cell into every arc.
+# view, because write_timing_model counts the clock's driving cell into every
+# arc.
+set partition_input_transition 80
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
+set_input_transition $partition_input_transition [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -51,6 +51,18 @@ run_signoff() {
   signoff run signoff/$level.toml -j $jobs --out build/signoff/$level $record
 }
 
+# The release bars, in a folder of their own
+run_release() {
+  local level=$1 jobs=$2
+  signoff run signoff/$level.toml --release -j $jobs --out build/signoff/release/$level
+}
+
+# A partition's whole run, then its release run
+run_partition() {
+  local level=$1 jobs=$2
+  run_signoff $level $jobs && run_release $level $jobs
+}
+
 # ----------------------------------------------------------------------------
 # Partitions, then the top on their routed views
 # ----------------------------------------------------------------------------
@@ -61,15 +73,16 @@ start partitions mk -j 3 gds-slice gds-lookup synth-top THREADS=$threads THREADS
 wait_steps
 
 start flow-top mk gds-top THREADS=$((threads + 2))
-start signoff-slice run_signoff mdf_slice 3
-start signoff-lookup run_signoff mdf_lookup 3
+start signoff-slice run_partition mdf_slice 3
+start signoff-lookup run_partition mdf_lookup 3
 wait_steps
 
 # ----------------------------------------------------------------------------
 # The top's sign-off run, hand-off views and own checks
 # ----------------------------------------------------------------------------
 
-start signoff-top run_signoff mdf_top $threads
+start signoff-top run_signoff mdf_top $((threads - 2))
+start release-top run_release mdf_top $((threads - 2))
 start handoff mk handoff HANDOFF_FLOW= HANDOFF_THREADS=2
 start own-checks mk -k scan-sim-all xsim xsim-inject check-vt check-channels check-clock-tree \
   check-flat-timing check-view-trust check-port-budget STAGE=6_final

@@ -208,6 +208,29 @@ if {[info exists eco_trim_setup_margin]} {
         [llength $trim_cells] $eco_trim_setup_margin $eco_hold_margin $eco_trim_guard]
 }
 
+# Buffers without a load
+# Threading the scan chains again at the top's tree stage leaves buffers that
+# drive nothing. The top keeps its module hierarchy there, and removing them
+# by odb crashed the later repair, so they go here with the trimmed cells,
+# through remove_buffers.
+set dead_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
+        lappend dead_buffers [$inst getName]
+    }
+}
+utl::info FLW 99 "Buffers without a load to take out: [llength $dead_buffers]."
+lappend trim_cells {*}$dead_buffers
+
 # ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
@@ -239,6 +262,9 @@ if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0 && [llength $trim_cells
     # failed on thousands of markers.
     utl::info FLW 81 "No repair is needed; the routed database is kept."
     file copy -force $build/5_route.odb $build/5_eco.odb
+    # The copy keeps the routed database's date, older than the stage's
+    # stamp, and make would run the stage again on every call.
+    file mtime $build/5_eco.odb [clock seconds]
     set report_stage eco
     source $flow_dir/lib/report.tcl
     return

@@ -29,5 +29,39 @@ if {$view eq "lef"} {
         estimate_parasitics -placement
     }
     set suffix [dict get {SS slow FF fast TT typical} $view]
-    write_timing_model -library_name ${design_name}_$suffix $build/views/${design_name}_$suffix.lib
+    set view_file $build/views/${design_name}_$suffix.lib
+    write_timing_model -library_name ${design_name}_$suffix $view_file
+
+    # Input slew limit
+    # write_timing_model gives the pins no slew limit. Each data input gets
+    # the transition that the constraints take its checks at, so that the
+    # top's repair and sign-off hold the pin to it.
+    if {![info exists ::partition_input_transition]} {
+        utl::error FLW 95 "$::env(FLOW_SDC) sets no partition_input_transition."
+    }
+    set limit [format %.4f $::partition_input_transition]
+    set handle [open $view_file]
+    set text [read $handle]
+    close $handle
+    set limited 0
+    set result {}
+    set rest $text
+    while {[regexp -indices {pin\("([^"]+)"\) \{\n( *)direction : input;\n} $rest match name indent]} {
+        lassign $match start end
+        set pin_name [string range $rest {*}$name]
+        append result [string range $rest 0 $end]
+        if {$pin_name ni {clk VDD VSS}} {
+            append result "[string range $rest {*}$indent]max_transition : $limit;\n"
+            incr limited
+        }
+        set rest [string range $rest [expr {$end + 1}] end]
+    }
+    append result $rest
+    if {$limited == 0} {
+        utl::error FLW 96 "No data input found in $view_file."
+    }
+    set handle [open $view_file w]
+    puts -nonewline $handle $result
+    close $handle
+    utl::info FLW 97 "Slew limit of $limit ps on $limited inputs of $view_file."
 }

@@ -22,8 +22,9 @@ set cts_hold_margin      15
 # ------------------------------------------------------------------------------
 
 # The top keeps its module hierarchy, and removing an unloaded buffer from it
-# left the timer a dangling pin, so repair_design stopped with signal 11. The
-# top's unloaded buffers therefore stay, and are only counted.
+# by odb left the timer a dangling pin, so repair_design stopped with signal
+# 11. The top's unloaded buffers are counted here and taken out by the ECO
+# stage with remove_buffers.
 proc remove_dead_buffers {} {
     set kept 0
     foreach inst [[ord::get_db_block] getInsts] {
