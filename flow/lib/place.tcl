@@ -16,12 +16,22 @@ source $flow_dir/lib/constraints.tcl
 # which its view gives every data input as a slew limit. A net into several
 # partition instances gets a buffer at each instance's pins, so that every
 # instance is driven over a short net of its own, and tie nets get a tie cell
-# at each load. scan_en is left to its own buffer tree below.
+# at each load. The clock is left to the tree, and scan_en to its own buffer
+# tree below.
 if {[llength $hard_blocks] > 0} {
     set block [ord::get_db_block]
+    set skipped_nets {scan_en}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend skipped_nets [[$bterm getNet] getName]
+            }
+        }
+    }
     set shared_nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "scan_en"} continue
+        if {[$net getSigType] ne "SIGNAL" || [$net getName] in $skipped_nets} continue
         set loads [dict create]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
