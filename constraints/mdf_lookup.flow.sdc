@@ -25,8 +25,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Port drive and load
 # ------------------------------------------------------------------------------
 
-# Every data input arrives with the edge that the top holds at the partition's
-# pins, so the input checks, and the views written from them, are taken at it.
+# Every data input arrives at most with the edge that the top holds at the
+# partition's pins, so setup, and the views written from this set, are taken
+# at it. Hold is taken at an ideal edge, since the top can drive a pin from a
+# register beside it.
 # Set ::timing_model_view to 1 before reading this file to write a timing
 # view, because write_timing_model counts the clock's driving cell into every
 # arc.
@@ -34,7 +36,8 @@ set partition_input_transition 80
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
-set_input_transition $partition_input_transition [all_inputs -no_clocks]
+set_input_transition -max $partition_input_transition [all_inputs -no_clocks]
+set_input_transition -min 0                           [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------
