@@ -290,8 +290,10 @@ Liberty    ``LEVEL_fast.lib``               partitions   FF           ``views-sl
 Liberty    ``LEVEL_typical.lib``            partitions   TT           ``views-slice views-lookup``
 Netlist    ``LEVEL.v``                      all          none         ``final-slice final-lookup final-top``
 SPEF       ``LEVEL.spef``                   all          every one    ``final-slice final-lookup final-top``
-SDC        ``LEVEL.func.sdc``               all          every one    none (``constraints/``)
-SDC        ``LEVEL.shift.sdc``              all          every one    none (``constraints/``)
+SDC        ``LEVEL.func.slow.sdc``          all          SS           ``final-slice final-lookup final-top``
+SDC        ``LEVEL.func.fast.sdc``          all          FF           ``final-slice final-lookup final-top``
+SDC        ``LEVEL.shift.slow.sdc``         all          SS           ``final-slice final-lookup final-top``
+SDC        ``LEVEL.shift.fast.sdc``         all          FF           ``final-slice final-lookup final-top``
 =========  ===============================  ===========  ===========  ==================================
 
 The corners are those of the kit's cell Liberty, listed below.
@@ -314,6 +316,20 @@ SPEF, and the top was balanced on them. ``make handoff`` gathered and read
 back every view of that build (26 passed, 0 failed). The Liberty views list
 ``VDD`` and ``VSS`` as plain input pins, and the netlists carry no supply
 connections.
+
+The project's SDC of each mode sources the sign-off helper, which puts the
+register nearest the mean clock arrival into every port delay as its
+reference pin. The hand-off SDC is that file as the timer holds it.
+``scripts/handoff_sdc.tcl`` reads it on the level's final layout and SPEF with
+the tree built, and writes it out with ``write_sdc``, so it sources nothing
+and names the reference register directly. It is written once for each
+timing corner, because sign-off reads one corner a session and the helper
+picks the register at that corner. The two registers differ, and in the top
+the one chosen at SS lies several ps from the mean at FF. The header line
+of each file names the register and its distance from the mean. The top's
+SDC is written on the partitions' Liberty views, where the 10% SRAM derates
+of the project's SDC match no cell, so a flat analysis of both levels must
+add them.
 
 The kit has one extraction rule set, so each level has one SPEF, and it serves
 at every corner. It does not model the RC extremes of a slow or fast corner.
@@ -347,11 +363,18 @@ Netlist    Links in OpenROAD against the kit's cells and SRAM views, and at the 
            resolved and every cell with signal pins timed
 SPEF       Reads on the linked netlist with no warning, and annotates every driver whose
            net reaches another pin
-SDC        Each mode reads on the linked netlist, in a session of its own, with no error
-           and no warning
+SDC        Each mode and corner reads on the linked netlist with that corner's Liberty,
+           in a session of its own, from the level's folder with nothing else sourced.
+           It fails on a command that sources or opens a file, on an absolute path
+           outside the hand-off folder, on any warning, and where ``write_sdc`` does
+           not give back the same constraints
 GDS        Opens in KLayout with the level as its only top cell, with the SRAM or
            partition instances that the netlist has, and no empty cell but the fakeram
 =========  ============================================================================
+
+``make handoff-check-negative`` copies the slice's views, adds a ``source`` of
+the sign-off helper to the copy's SDC of func at SS and renews its checksum.
+It passes when the check of the copy fails on that file alone.
 
 8.3 Estimates
 -------------

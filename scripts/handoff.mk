@@ -12,19 +12,50 @@ HANDOFF_PARTITIONS := mdf_slice mdf_lookup
 # letting make rerun a stage of the flow.
 HANDOFF_FLOW ?= gds-slice gds-lookup gds-top views-slice views-lookup
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-negative
 
 # ------------------------------------------------------------------------------
 # Collection
 # ------------------------------------------------------------------------------
 
+# Manifest line of a view: level, file, view, corner, origin
+define handoff_manifest
+	@printf '%-24s %-8s %-8s %-12s %s\n' $(2) $(3) $(4) $(5) \
+	  $$(sha256sum < $(HANDOFF_DIR)/$(1)/$(2) | cut -d' ' -f1) >> $(HANDOFF_DIR)/$(1)/manifest.txt
+
+endef
+
 # One view and its manifest line: source, level, file, view, corner, origin
 define handoff_copy
 	@test -f $(1) || { echo "FAIL handoff $(2) $(4): $(1) not found"; exit 1; }
 	@cp $(1) $(HANDOFF_DIR)/$(2)/$(3)
-	@printf '%-24s %-8s %-8s %-12s %s\n' $(3) $(4) $(5) $(6) \
-	  $$(sha256sum < $(HANDOFF_DIR)/$(2)/$(3) | cut -d' ' -f1) >> $(HANDOFF_DIR)/$(2)/manifest.txt
+	$(call handoff_manifest,$(2),$(3),$(4),$(5),$(6))
+endef
 
+# The project's SDC sources the sign-off helper, which an integrator does not
+# have. Each mode is read on the final layout at each timing corner, because
+# the helper picks the reference register per corner, and written out plain.
+handoff_sdc_tool = timeout 1200 openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl
+
+define handoff_sdc
+	@mkdir -p $(HANDOFF_DIR)/check
+	@pids=""; \
+	for corner in SS FF; do \
+	  suffix=$$(echo $$corner | sed 's/SS/slow/; s/FF/fast/'); \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(HANDOFF_BUILD) \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).$$suffix.sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    $(handoff_sdc_tool) > $(HANDOFF_DIR)/check/$(1)_sdc_$(2)_$$suffix.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for suffix in slow fast; do \
+	  log=$(HANDOFF_DIR)/check/$(1)_sdc_$(2)_$$suffix.log; \
+	  grep -E '^(PASS|FAIL) handoff_sdc ' $$log || { tail -n 5 $$log; echo "FAIL handoff $(1) sdc $(2) $$suffix: no verdict in $$log"; status=1; }; \
+	  test -s $(HANDOFF_DIR)/$(1)/$(1).$(2).$$suffix.sdc || status=1; \
+	done; \
+	exit $${status:-0}
+	$(call handoff_manifest,$(1),$(1).$(2).slow.sdc,sdc,SS,6_final)
+	$(call handoff_manifest,$(1),$(1).$(2).fast.sdc,sdc,FF,6_final)
 endef
 
 define handoff_header
@@ -43,8 +74,8 @@ define handoff_level
 	$(call handoff_copy,$(HANDOFF_BUILD)/$(1)/6_final.gds,$(1),$(1).gds,gds,all,6_final)
 	$(call handoff_copy,$(HANDOFF_BUILD)/$(1)/6_final.v,$(1),$(1).v,netlist,all,6_final)
 	$(call handoff_copy,$(HANDOFF_BUILD)/$(1)/6_final.spef,$(1),$(1).spef,spef,all,6_final)
-	$(call handoff_copy,$(CURDIR)/constraints/$(1).func.sdc,$(1),$(1).func.sdc,sdc,all,constraints)
-	$(call handoff_copy,$(CURDIR)/constraints/$(1).shift.sdc,$(1),$(1).shift.sdc,sdc,all,constraints)
+	$(call handoff_sdc,$(1),func)
+	$(call handoff_sdc,$(1),shift)
 endef
 
 # The stage that wrote a partition's views, from the database named in their
@@ -78,3 +109,24 @@ handoff: $(HANDOFF_FLOW)
 
 handoff-check:
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff_check.sh $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------------------
+# Negative case of the read-back
+# ------------------------------------------------------------------------------
+
+# A copy of the slice's views whose SDC of func at SS sources the sign-off
+# helper must fail on that file alone.
+HANDOFF_NEGATIVE ?= $(HANDOFF_BUILD)/checks/handoff
+handoff_broken   := mdf_slice.func.slow.sdc
+
+handoff-check-negative:
+	@mkdir -p $(HANDOFF_NEGATIVE)
+	tests/cases/handoff_break.sh $(HANDOFF_DIR) $(HANDOFF_NEGATIVE)/views mdf_slice $(handoff_broken) \
+	  > $(HANDOFF_NEGATIVE)/handoff_break.log 2>&1 \
+	  || { cat $(HANDOFF_NEGATIVE)/handoff_break.log; echo "FAIL handoff_check_negative: no broken copy"; exit 1; }
+	@HANDOFF_CHECK_LEVELS=mdf_slice HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  scripts/handoff_check.sh $(HANDOFF_DIR) > $(HANDOFF_NEGATIVE)/handoff_unbroken.log 2>&1; \
+	HANDOFF_CHECK_LEVELS=mdf_slice HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  scripts/handoff_check.sh $(HANDOFF_NEGATIVE)/views > $(HANDOFF_NEGATIVE)/handoff_negative.log 2>&1; \
+	tests/cases/fault_seen.sh handoff_check_negative $$? $(HANDOFF_NEGATIVE)/handoff_unbroken.log \
+	  $(HANDOFF_NEGATIVE)/handoff_negative.log "$(handoff_broken) sources /opt/signoff/sdc.tcl"

@@ -98,9 +98,11 @@ manifest() {
 # ------------------------------------------------------------------------------
 
 openroad_session() {
-    local level=$1 name=$2 expected=$3
-    session "$level" "$name" "$expected" openroad env CHECK_LEVEL="$level" CHECK_SESSION="$name" \
-        CHECK_DIR="$views" CHECK_THREADS="$threads" \
+    local level=$1 name=$2 expected=$3 corner=${4:-SS}
+    local tag=$name
+    [[ $corner != SS ]] && tag=${name}_$corner
+    session "$level" "$tag" "$expected" openroad env CHECK_LEVEL="$level" CHECK_SESSION="$name" \
+        CHECK_CORNER="$corner" CHECK_DIR="$views" CHECK_THREADS="$threads" \
         openroad -no_init -threads "$threads" -exit "$root/scripts/handoff_check.tcl"
 }
 
@@ -110,19 +112,37 @@ gds_session() {
         klayout -zz -r "$root/scripts/handoff_gds.py"
 }
 
+# HANDOFF_CHECK_LEVELS can name fewer levels, for a negative case.
+wanted=" ${HANDOFF_CHECK_LEVELS:-mdf_slice mdf_lookup mdf_top} "
+
+# Each mode's SDC is read at each timing corner, in a session of its own.
+constraints() {
+    local level=$1
+    openroad_session $level func $'netlist\nspef\nsdc func SS'
+    openroad_session $level shift 'sdc shift SS'
+    openroad_session $level func 'sdc func FF' FF
+    openroad_session $level shift 'sdc shift FF' FF
+}
+
 for level in mdf_slice mdf_lookup; do
+    [[ $wanted == *" $level "* ]] || continue
     manifest $level
     openroad_session $level abstract $'lef\nliberty slow\nliberty fast\nliberty typical'
-    openroad_session $level func $'netlist\nspef\nsdc func'
-    openroad_session $level shift 'sdc shift'
+    constraints $level
 done
-gds_session mdf_slice "fakeram_256x128 fakeram_256x64"
-gds_session mdf_lookup "fakeram7_256x34 fakeram_256x128"
+[[ $wanted == *" mdf_slice "* ]] && gds_session mdf_slice "fakeram_256x128 fakeram_256x64"
+[[ $wanted == *" mdf_lookup "* ]] && gds_session mdf_lookup "fakeram7_256x34 fakeram_256x128"
 
-manifest mdf_top
-openroad_session mdf_top func $'netlist\nspef\nsdc func'
-openroad_session mdf_top shift 'sdc shift'
-gds_session mdf_top "mdf_lookup mdf_slice"
+if [[ $wanted == *" mdf_top "* ]]; then
+    manifest mdf_top
+    constraints mdf_top
+    gds_session mdf_top "mdf_lookup mdf_slice"
+fi
+
+if (( passed + failed == 0 )); then
+    echo "FAIL handoff_check: no level of '${wanted# }' checked"
+    failed=1
+fi
 
 echo "handoff_check: $passed passed, $failed failed"
 (( failed == 0 ))
