@@ -123,14 +123,14 @@ check-clock-tree: $(check_flat_views)
 	done; \
 	exit $${status:-0}
 
-# Each session also writes its worst paths by owner for hand-off, and in func
-# the flat slack at every partition pin, which check-view-trust reads.
+# Each session also writes its worst paths by owner for hand-off, and on routed
+# levels the flat slack at every partition pin, which check-view-trust reads.
 check-flat-timing: $(check_flat_views)
 	@mkdir -p $(CHECK_BUILD)/flat $(CHECK_BUILD)/handoff/flat
 	@rm -f $(CHECK_BUILD)/flat/flat_timing.txt
 	@for mode in func shift; do for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  pins=$(if $(PLACED),,$$([ $$mode = func ] && echo $(CHECK_BUILD)/flat/flat_pins_func_$$lower.txt)); \
+	  pins=$(if $(PLACED),,$(CHECK_BUILD)/flat/flat_pins_$${mode}_$$lower.txt); \
 	  rm -f $(CHECK_BUILD)/handoff/flat/flat_$${mode}_$$lower.rpt; \
 	  CHECK_VIEWS=$(check_views) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PLACED=$(PLACED) \
 	    CHECK_TABLE=$(CHECK_BUILD)/flat/flat_timing.txt CHECK_REPORT=$(CHECK_BUILD)/handoff/flat/flat_$${mode}_$$lower.rpt \
@@ -142,39 +142,48 @@ check-flat-timing: $(check_flat_views)
 	  || { echo "FAIL flat_timing: no summary table"; status=1; }; \
 	exit $${status:-0}
 
-# The top with the partitions' Liberty views against flat timing, setup at SS
-# and hold at FF. The flat pin slack of check-flat-timing is reused while it is
-# newer than every netlist, SPEF and script that it comes from.
-.PHONY: check-view-trust
+# The top with the partitions' Liberty views against flat timing in both
+# modes, setup at SS and hold at FF. A group fails where its view reads better
+# than flat timing by more than the bound. The flat pin slack of
+# check-flat-timing is reused while it is newer than every netlist, SPEF and
+# script that it comes from. VIEW_TRUST_ROOT can name another build root for
+# the top and the views, which is still held to the flat pin slack of
+# CHECK_BUILD.
+VIEW_TRUST_BOUND ?= 30
+VIEW_TRUST_ROOT  ?= $(CHECK_BUILD)
+VIEW_TRUST_TABLE ?= $(CHECK_BUILD)/handoff/flat/view_trust.txt
+
+.PHONY: check-view-trust check-view-trust-negative
 
 check-view-trust:
 	@$(if $(PLACED),echo "FAIL view_trust: the views are compared on routed databases only"; exit 1)
-	@mkdir -p $(CHECK_BUILD)/flat $(CHECK_BUILD)/handoff/flat
-	@rm -f $(CHECK_BUILD)/handoff/flat/view_trust.txt
-	@for corner in SS FF; do \
+	@mkdir -p $(CHECK_BUILD)/flat $(dir $(VIEW_TRUST_TABLE))
+	@rm -f $(VIEW_TRUST_TABLE)
+	@for mode in func shift; do for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  pins=$(CHECK_BUILD)/flat/flat_pins_func_$$lower.txt; \
+	  stem=$(CHECK_BUILD)/flat/flat_pins_$${mode}_$$lower; \
 	  newer=$$(find $(foreach level,mdf_top mdf_lookup mdf_slice,$(CHECK_BUILD)/$(level)/6_final.v $(CHECK_BUILD)/$(level)/6_final.spef) \
-	    constraints/mdf_top.func.sdc scripts/flat_timing.tcl -newer $$pins 2>&1); \
-	  if [ ! -s $$pins ] || [ -n "$$newer" ]; then \
-	    rm -f $$pins $(CHECK_BUILD)/flat/flat_pins_func_$$lower.table; \
-	    CHECK_VIEWS=$(CHECK_BUILD)/%s/6_final CHECK_MODE=func CHECK_CORNER=$$corner \
-	      CHECK_TABLE=$(CHECK_BUILD)/flat/flat_pins_func_$$lower.table CHECK_PINS=$$pins \
-	      $(check_sta) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat/flat_pins_func_$$lower.log 2>&1; \
-	    grep 'pin slack of' $(CHECK_BUILD)/flat/flat_pins_func_$$lower.log; \
+	    constraints/mdf_top.$$mode.sdc scripts/flat_timing.tcl -newer $$stem.txt 2>&1); \
+	  if [ ! -s $$stem.txt ] || [ -n "$$newer" ]; then \
+	    rm -f $$stem.txt $$stem.table; \
+	    CHECK_VIEWS=$(CHECK_BUILD)/%s/6_final CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_TABLE=$$stem.table CHECK_PINS=$$stem.txt \
+	      $(check_sta) scripts/flat_timing.tcl > $$stem.log 2>&1; \
+	    grep 'pin slack of' $$stem.log; \
 	  fi; \
-	  CHECK_BUILD=$(CHECK_BUILD) CHECK_CORNER=$$corner CHECK_FLAT=$$pins \
-	    CHECK_TABLE=$(CHECK_BUILD)/handoff/flat/view_trust.txt $(check_sta) scripts/view_trust.tcl || status=1; \
+	  CHECK_BUILD=$(VIEW_TRUST_ROOT) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_BOUND=$(VIEW_TRUST_BOUND) \
+	    CHECK_FLAT=$$stem.txt CHECK_TABLE=$(VIEW_TRUST_TABLE) $(check_sta) scripts/view_trust.tcl || status=1; \
+	done; done; \
+	[ -f $(VIEW_TRUST_TABLE) ] && cat $(VIEW_TRUST_TABLE); \
+	for row in "func   setup  SS" "func   hold   FF" "shift  setup  SS" "shift  hold   FF"; do \
+	  grep -q "^$$row " $(VIEW_TRUST_TABLE) 2>/dev/null \
+	    || { echo "FAIL view_trust: no $$row rows in $(VIEW_TRUST_TABLE)"; status=1; }; \
 	done; \
-	[ -f $(CHECK_BUILD)/handoff/flat/view_trust.txt ] && cat $(CHECK_BUILD)/handoff/flat/view_trust.txt; \
-	for row in "setup  SS" "hold   FF"; do \
-	  grep -q "^$$row " $(CHECK_BUILD)/handoff/flat/view_trust.txt 2>/dev/null \
-	    || { echo "FAIL view_trust: no $$row rows in $(CHECK_BUILD)/handoff/flat/view_trust.txt"; status=1; }; \
-	done; \
-	exit $${status:-0}
+	if [ $${status:-0} -ne 0 ]; then echo "FAIL view_trust: not every group within $(VIEW_TRUST_BOUND) ps of flat timing"; exit 1; fi; \
+	echo "PASS view_trust: every timed group within $(VIEW_TRUST_BOUND) ps of flat timing"
 
 # ------------------------------------------------------------------------------
-# Negative cases of the clock tree and flat timing
+# Negative cases of the clock tree, flat timing and views
 # ------------------------------------------------------------------------------
 
 # The partitions' views as the checks read them, and the top's netlist from
@@ -235,12 +244,47 @@ check-flat-timing-negative: $(negative_partition_views)
 	$(negative_seen) flat_timing_negative $$? $(flat_negative)/flat_unbroken.log \
 	  $(flat_negative)/flat_negative.log "setup u_slice1 ps"
 
+# Slice views written from the tree stage, whose clock latency is about 80 ps
+# short of the routed slice's at SS. Setup through the slices' outputs must
+# fail in both modes, and no other level's group may.
+view_trust_negative = $(CHECK_BUILD)/checks/view_trust
+view_trust_broken   = $(view_trust_negative)/root
+view_trust_groups   = station reset credit link return scan
+
+check-view-trust-negative:
+	@$(if $(PLACED),echo "FAIL view_trust_negative: the views are compared on routed databases only"; exit 1)
+	@rm -rf $(view_trust_broken)
+	@mkdir -p $(view_trust_broken)/mdf_slice
+	ln -s $(abspath $(CHECK_BUILD))/mdf_top $(view_trust_broken)/mdf_top
+	ln -s $(abspath $(CHECK_BUILD))/mdf_lookup $(view_trust_broken)/mdf_lookup
+	ln -s $(abspath $(CHECK_BUILD))/mdf_slice/4_cts.odb $(view_trust_broken)/mdf_slice/4_cts.odb
+	@for view in SS FF; do \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_LEVEL=mdf_slice FLOW_BUILD=$(view_trust_broken)/mdf_slice \
+	    FLOW_BUILD_ROOT=$(view_trust_broken) FLOW_THREADS=$(CHECK_THREADS) \
+	    FLOW_SDC=$(FLOW_CONSTRAINTS)/mdf_slice.flow.sdc FLOW_RTL_ROOT=$(FLOW_RTL_ROOT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) \
+	    FLOW_VIEW=$$view FLOW_VIEW_STAGE=4_cts FLOW_SCRIPT=$(FLOW_LIB)/views.tcl \
+	    openroad -no_init -exit $(FLOW_LIB)/run.tcl > $(view_trust_negative)/view_tree_stage_$$view.log 2>&1 \
+	    || { tail -n 20 $(view_trust_negative)/view_tree_stage_$$view.log; echo "FAIL view_trust_negative: no $$view view"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory check-view-trust VIEW_TRUST_TABLE=$(view_trust_negative)/view_trust_unbroken.txt \
+	  > $(view_trust_negative)/view_trust_unbroken.log 2>&1; \
+	$(MAKE) --no-print-directory check-view-trust VIEW_TRUST_ROOT=$(view_trust_broken) \
+	  VIEW_TRUST_TABLE=$(view_trust_negative)/view_trust.txt > $(view_trust_negative)/view_trust_negative.log 2>&1; \
+	$(negative_seen) view_trust_negative $$? $(view_trust_negative)/view_trust_unbroken.log \
+	  $(view_trust_negative)/view_trust_negative.log "?not every group within ps of flat timing" \
+	  $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3, \
+	    $(foreach mode,func shift,"$(mode) setup $(instance) return view ps above flat (bound ps)" \
+	      "?$(mode) setup $(instance) link view ps above flat (bound ps)" \
+	      $(foreach check,setup hold,$(foreach group,$(view_trust_groups), \
+	        "?$(mode) $(check) $(instance) $(group) view ps above flat (bound ps)"))))
+
 # ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
 checks-negative: check-floorplan-negative check-vt-negative check-channels-negative \
-	check-clock-tree-negative check-flat-timing-negative scan-sim-negative
+	check-clock-tree-negative check-flat-timing-negative check-view-trust-negative scan-sim-negative \
+	handoff-check-negative
 
 checks: check-floorplan-slice check-floorplan-lookup check-floorplan-top check-floorplan-negative \
 	check-vt check-channels check-clock-tree check-flat-timing
