@@ -341,9 +341,13 @@ exception.
 7 Flow set and timing views
 ===========================
 
-The flow set of each level equals its ``func`` set except in three points.
+The flow set of each level equals its ``func`` set except in four points.
 ``scan_en`` has no case value (section 3), and ``set_driving_cell`` is skipped
-when the Tcl variable ``::timing_model_view`` is 1. In the partitions,
+when the Tcl variable ``::timing_model_view`` is 1. In the partitions, every
+data input is taken at the 80 ps transition that the top holds at the pins
+(BonettePass-MDF specification, section 8.6), by ``set_input_transition``
+from the variable ``partition_input_transition``, and only the clock keeps a
+driving cell. In the partitions,
 ``scan_en`` has a 300 ps input budget instead of 500 ps, because its buffer
 tree to every SE pin takes most of the cycle at SS, and with 500 ps the clock
 gates' SE pins missed setup by 24.5 ps after the tree (run slice-cts-07). No
@@ -357,7 +361,19 @@ timing. The Liberty views of the partitions, and of the top for hand-off, are
 therefore written from the flow set with ``::timing_model_view`` set to 1
 before it is read, in one session for each corner. A view written so keeps the
 arcs of ``scan_en``, so the top times the ``scan_en`` tree into each partition
-in ``shift``.
+in ``shift``. Its input checks are taken at the 80 ps edge, and the view gives
+every data input a ``max_transition`` of 80 ps, which the top's repair and
+its sign-off run hold at the pin.
+
+The partitions' ``func`` and ``shift`` sets keep the BUFx2 driving cell on
+every input. The sign-off command fails an input without
+``set_driving_cell``, and OpenSTA ignores ``set_input_transition`` on a port
+that has a driving cell. Into the buffer that stands behind each partition
+input, the BUFx2 gives an edge of 13 to 15 ps at SS and about 3 ps more
+arrival than the 80 ps edge does (slice of signoff-03, first cell of
+``slot_valid``, ``copy_credit``, ``rst_n`` and ``scan_in[0]``). No cell of the
+kit drives such a load with an 80 ps edge, so the partition's own sign-off
+times its first stage with a sharper edge than the flow and the views.
 
 8 Limitations
 =============
@@ -366,4 +382,5 @@ The constraints have no capture mode. The path from ``scan_en`` to the SE pins
 of the scan flops is timed only by the flow set, because ``func`` holds the
 port and ``shift`` holds the pins. The share of the budgets between the levels
 is checked only by flat timing across both levels, which the sign-off command
-does not run.
+does not run. The partitions' sign-off sets time the inputs with a BUFx2
+driving cell, not at the 80 ps edge of the flow set and the views (section 7).

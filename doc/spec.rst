@@ -458,6 +458,33 @@ slice's second set again holds for all four instances. Both sets and the flat
 slack of each instance, before and after, are kept in the budget record of the
 constraints notes.
 
+8.6 Input transition at partition pins
+--------------------------------------
+
+Each partition is hardened with every data input taken at a transition of
+80 ps, one figure for the slice set and the same for the lookup set. The
+partition's timing views are written at that edge and carry it as the slew
+limit of each data input, and the top must hold every partition input pin to
+it at every corner. The clock pin keeps the edge of the top's tree.
+
+The figure follows from the top's drivers and wires. The top drives a
+partition pin from a BUFx4 or larger, whose own edge at SS is 20 to 30 ps into
+a buffered top-level net. M4 and M5 have about 20 ohm and 0.18 fF per um, so
+a wire of length L adds an edge of about 0.9 r c L squared at its far end,
+which is 32 ps at 100 um and 73 ps at 150 um. With the driver's edge added in
+quadrature, 80 ps lets the last buffer stand up to 150 um from the pin. The
+station registers stand beside the slice pins and the issue register beside
+the lookup's west edge, so their nets need no buffer. The reset, the credits
+and the scan ports cross the die and are buffered by the top's repair, which
+reads the limit from the views. A net into several partition instances, the
+station's ``slot_valid`` and the reset, gets one BUFx4 at each instance's
+pins, and each ``slice_id`` strap bit gets a tie cell of its own.
+
+Before this limit, one INVx2 drove ``slot_valid`` into all four slices with
+217 ps at SS at each pin, the request inputs of the lookup arrived with up to
+222 ps, and the scan inputs of the slices with up to 517 ps (run signoff-03),
+while the views took every input with an ideal edge.
+
 9 Power and IR drop
 ===================
 
