@@ -210,22 +210,29 @@ if {[info exists eco_trim_setup_margin]} {
 
 # Buffers without a load
 # Threading the scan chains again at the top's tree stage leaves buffers that
-# drive nothing. The top keeps its module hierarchy there, and removing them
-# by odb crashed the later repair, so they go here with the trimmed cells,
-# through remove_buffers.
+# drive nothing, some of them in chains. The top keeps its module hierarchy
+# there, and removing them by odb crashed the later repair, so they go here
+# with the trimmed cells, through remove_buffers. A buffer that drives only
+# such buffers goes too, or its net is left without a load and without a
+# guide, which stops the router (DRT-0222).
 set dead_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set loaded 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set loaded 1
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst getName] in $dead_buffers} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $dead_buffers} {
+                set loaded 1
+            }
         }
-    }
-    if {!$loaded} {
-        lappend dead_buffers [$inst getName]
+        if {!$loaded} {
+            lappend dead_buffers [$inst getName]
+            set found 1
+        }
     }
 }
 utl::info FLW 99 "Buffers without a load to take out: [llength $dead_buffers]."
