@@ -183,6 +183,33 @@ check-view-trust:
 	echo "PASS view_trust: every timed group within $(VIEW_TRUST_BOUND) ps of flat timing"
 
 # ------------------------------------------------------------------------------
+# Hold delay cells by path class
+# ------------------------------------------------------------------------------
+
+# A measurement, not a pass or fail: it fails only where it cannot run or
+# leaves a cell unclassified. The shift session classes the scan hop cells
+# and leaves a record, which the func session reads to write the table.
+hold_cells_dir = $(CHECK_BUILD)/flat
+
+.PHONY: check-hold-cells
+
+check-hold-cells:
+	@$(if $(PLACED),echo "FAIL hold_cells: the cells are counted on routed databases only"; exit 1)
+	@mkdir -p $(hold_cells_dir)
+	@rm -f $(hold_cells_dir)/hold_cells.txt $(hold_cells_dir)/hold_cells_shift.txt
+	@CHECK_VIEWS=$(CHECK_BUILD)/%s/6_final CHECK_MODE=shift CHECK_RECORD=$(hold_cells_dir)/hold_cells_shift.txt \
+	  $(check_sta) scripts/hold_cells.tcl > $(hold_cells_dir)/hold_cells_shift.log 2>&1 \
+	  || { tail -n 20 $(hold_cells_dir)/hold_cells_shift.log; echo "FAIL hold_cells: no shift record"; exit 1; }
+	@grep -E '^(hold_cells|PASS)' $(hold_cells_dir)/hold_cells_shift.log
+	@CHECK_VIEWS=$(CHECK_BUILD)/%s/6_final CHECK_MODE=func CHECK_RECORD=$(hold_cells_dir)/hold_cells_shift.txt \
+	  CHECK_TABLE=$(hold_cells_dir)/hold_cells.txt \
+	  $(check_sta) scripts/hold_cells.tcl > $(hold_cells_dir)/hold_cells_func.log 2>&1; \
+	status=$$?; \
+	[ -f $(hold_cells_dir)/hold_cells.txt ] && cat $(hold_cells_dir)/hold_cells.txt; \
+	grep -E '^(hold_cells|PASS|FAIL)' $(hold_cells_dir)/hold_cells_func.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(hold_cells_dir)/hold_cells_func.log; echo "FAIL hold_cells: func session"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Negative cases of the clock tree, flat timing and views
 # ------------------------------------------------------------------------------
 
