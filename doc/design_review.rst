@@ -183,7 +183,11 @@ below in the same form. L1 keeps the plan's route for the clock branch to the
 west strip, round the lookup through the free top region beside it, and
 changes how the branch and the top's west-east nets are built along it. L2
 changes the top's flow, not its constraints, so that the top keeps to the
-budgets that flat timing and the port budget check count.
+budgets that flat timing and the port budget check count. L3 to L5 came from
+reading release 1.2 as a hand-off to chip integration. L3 changes the
+partitions' flow sets, their views and the top's flow, and gives the view
+comparison a bound. L4 changes the hand-off, and L5 the top's netlist. Low
+severity means a cost in area or a tidiness fault that no check sees.
 
 .. list-table::
    :header-rows: 1
@@ -238,4 +242,39 @@ budgets that flat timing and the port budget check count.
        budget less 20 ps. Each read gate enabled from a slice gets one more
        BUFx4 on its clock pin (specification, sections 7, 8.4 and 12).
      - Runs top-route-05 and signoff-03
+   * - L3
+     - The partitions' Liberty views read up to 73.6 ps better than flat
+       timing on input groups at SS (run signoff-03). Each view took its
+       input checks with an ideal edge, while the top drove ``slot_valid``
+       into all four slices from one INVx2 with 217 ps of slew at the pins,
+       and the lookup's requests and the slices' scan inputs arrived with up
+       to 222 and 517 ps. The comparison had no bound, so it passed at any
+       figure.
+     - high
+     - Each partition is hardened with its data inputs at 80 ps for setup
+       and an ideal edge for hold, and its views carry 80 ps as the slew
+       limit of each data input, which the top's repair and sign-off hold
+       at the pins. The top gives each net into several partitions a buffer
+       at every instance and each strap bit a tie cell of its own. The
+       comparison fails above 30 ps on any group in ``func`` and ``shift``,
+       and fails on slice views written from the tree stage (specification,
+       section 8.6, and integration notes, section 8.4).
+     - Run signoff-04, ``make check-view-trust`` and
+       ``make check-view-trust-negative``
+   * - L4
+     - The hand-off SDC of every level sourced the sign-off command's helper
+       by its install path, so an integrator's tools could not read it.
+     - medium
+     - The hand-off writes each mode's constraints from the final layout at
+       SS and at FF with every reference pin resolved, and the read-back
+       fails on an SDC that reads or sources any file (integration notes,
+       section 8).
+     - Run signoff-04, ``make handoff`` and ``make handoff-check-negative``
+   * - L5
+     - Threading the scan chains again at the top's tree stage left 8
+       buffers that drive nothing in the final netlist.
+     - low
+     - The ECO stage takes them out with ``remove_buffers``, which keeps the
+       top's module hierarchy whole.
+     - Run signoff-04, sign-off checks ``lvs`` and ``equiv`` of the top
 
