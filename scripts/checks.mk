@@ -271,9 +271,10 @@ check-flat-timing-negative: $(negative_partition_views)
 	$(negative_seen) flat_timing_negative $$? $(flat_negative)/flat_unbroken.log \
 	  $(flat_negative)/flat_negative.log "setup u_slice1 ps"
 
-# Slice views written from the tree stage, whose clock latency is about 80 ps
-# short of the routed slice's at SS. Setup through the slices' outputs must
-# fail in both modes, and no other level's group may.
+# A slice view set whose fast view carries the slow corner's delays, as a view
+# written with both corners loaded once did. Hold through the slices' link and
+# return outputs must then fail at FF in both modes, and no other level's
+# group may.
 view_trust_negative = $(CHECK_BUILD)/checks/view_trust
 view_trust_broken   = $(view_trust_negative)/root
 view_trust_groups   = station reset credit link return scan
@@ -281,18 +282,11 @@ view_trust_groups   = station reset credit link return scan
 check-view-trust-negative:
 	@$(if $(PLACED),echo "FAIL view_trust_negative: the views are compared on routed databases only"; exit 1)
 	@rm -rf $(view_trust_broken)
-	@mkdir -p $(view_trust_broken)/mdf_slice
+	@mkdir -p $(view_trust_broken)/mdf_slice/views
 	ln -s $(abspath $(CHECK_BUILD))/mdf_top $(view_trust_broken)/mdf_top
 	ln -s $(abspath $(CHECK_BUILD))/mdf_lookup $(view_trust_broken)/mdf_lookup
-	ln -s $(abspath $(CHECK_BUILD))/mdf_slice/4_cts.odb $(view_trust_broken)/mdf_slice/4_cts.odb
-	@for view in SS FF; do \
-	  FLOW_DIR=$(FLOW_DIR) FLOW_LEVEL=mdf_slice FLOW_BUILD=$(view_trust_broken)/mdf_slice \
-	    FLOW_BUILD_ROOT=$(view_trust_broken) FLOW_THREADS=$(CHECK_THREADS) \
-	    FLOW_SDC=$(FLOW_CONSTRAINTS)/mdf_slice.flow.sdc FLOW_RTL_ROOT=$(FLOW_RTL_ROOT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) \
-	    FLOW_VIEW=$$view FLOW_VIEW_STAGE=4_cts FLOW_SCRIPT=$(FLOW_LIB)/views.tcl \
-	    openroad -no_init -exit $(FLOW_LIB)/run.tcl > $(view_trust_negative)/view_tree_stage_$$view.log 2>&1 \
-	    || { tail -n 20 $(view_trust_negative)/view_tree_stage_$$view.log; echo "FAIL view_trust_negative: no $$view view"; exit 1; }; \
-	done
+	cp $(CHECK_BUILD)/mdf_slice/views/mdf_slice_slow.lib $(view_trust_broken)/mdf_slice/views/mdf_slice_slow.lib
+	cp $(CHECK_BUILD)/mdf_slice/views/mdf_slice_slow.lib $(view_trust_broken)/mdf_slice/views/mdf_slice_fast.lib
 	@$(MAKE) --no-print-directory check-view-trust VIEW_TRUST_TABLE=$(view_trust_negative)/view_trust_unbroken.txt \
 	  > $(view_trust_negative)/view_trust_unbroken.log 2>&1; \
 	$(MAKE) --no-print-directory check-view-trust VIEW_TRUST_ROOT=$(view_trust_broken) \
@@ -300,8 +294,8 @@ check-view-trust-negative:
 	$(negative_seen) view_trust_negative $$? $(view_trust_negative)/view_trust_unbroken.log \
 	  $(view_trust_negative)/view_trust_negative.log "?not every group within ps of flat timing" \
 	  $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3, \
-	    $(foreach mode,func shift,"$(mode) setup $(instance) return view ps above flat (bound ps)" \
-	      "?$(mode) setup $(instance) link view ps above flat (bound ps)" \
+	    $(foreach mode,func shift,"$(mode) hold $(instance) link view ps above flat (bound ps)" \
+	      "$(mode) hold $(instance) return view ps above flat (bound ps)" \
 	      $(foreach check,setup hold,$(foreach group,$(view_trust_groups), \
 	        "?$(mode) $(check) $(instance) $(group) view ps above flat (bound ps)"))))
 
