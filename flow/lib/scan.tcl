@@ -333,6 +333,60 @@ proc scan_chain_tail {out_port} {
     return $bterm
 }
 
+# The chain order with the group nearest the level's median arrival moved to
+# the end, where the group that ends the chain is late by more than the window.
+proc scan_tail_group {ordered groups pairs window chain} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lappend arrivals [late_arrival [get_pins [$inst getName]/CLK]]
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    set tail [lindex $ordered end]
+    set tail_key {}
+    set best_key {}
+    set best_distance Inf
+    dict for {key items} $groups {
+        set sum 0.0
+        foreach item $items {
+            set sum [expr {$sum + [lindex $item 0]}]
+            if {[lindex $item 3] eq $tail} {
+                set tail_key $key
+            }
+        }
+        set mean($key) [expr {$sum / [llength $items]}]
+        set distance [expr {abs($mean($key) - $median)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_key $key
+        }
+    }
+    if {$tail_key eq "" || $best_key eq "" || $tail_key eq $best_key \
+            || $mean($tail_key) - $median <= $window} {
+        return $ordered
+    }
+
+    set moved {}
+    foreach item [lsort -real -decreasing -index 0 [dict get $groups $best_key]] {
+        set inst [lindex $item 3]
+        if {[dict exists $pairs $inst]} {
+            lappend moved [dict get $pairs $inst]
+        }
+        lappend moved $inst
+    }
+    set kept {}
+    foreach inst $ordered {
+        if {$inst ni $moved} {
+            lappend kept $inst
+        }
+    }
+    utl::info FLW 45 [format "Chain %d ends on %s (%.1f ps) instead of %s (%.1f ps), median %.1f ps." \
+        $chain [lindex $best_key 1] $mean($best_key) [lindex $tail_key 1] $mean($tail_key) $median]
+    return [concat $kept $moved]
+}
+
 # Each chain keeps its flops, now grouped by the clock net at their CLK pins
 # and threaded through the groups in a serpentine. Inside a group the later
 # clock goes first, so a hop never captures later than it launched and needs
@@ -414,6 +468,16 @@ proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
         }
         if {[llength $ordered] != [llength $members]} {
             utl::error FLW 19 "Chain $chain lost flops in its new order."
+        }
+
+        # Chain tail near the median clock
+        # The flop at a chain's end is a port register of scan_out, and the
+        # clock-port check counts its arrival from the mean of the level's port
+        # registers. A level that sets scan_tail_window ends each chain on the
+        # group nearest the median arrival of all its flops, where the group
+        # that the serpentine ends on is later than that by more than the window.
+        if {[info exists ::scan_tail_window]} {
+            set ordered [scan_tail_group $ordered $groups $pairs $::scan_tail_window $chain]
         }
 
         # Thread the chain again and free the buffers that fed only SI pins

@@ -16,6 +16,7 @@ set cts_delay_buffer     BUFx4_ASAP7_75t_L
 set cts_local_tree       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 6 8}
 set cts_setup_margin     0
 set cts_hold_margin      15
+set scan_tail_window     10.0
 
 # ------------------------------------------------------------------------------
 # Unloaded buffers after the chains are threaded again
