@@ -127,13 +127,9 @@ $(FB)/%/5_eco.sha: $(FB)/%/5_route.odb FORCE
 	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl \
 	  $(FLOW_DIR)/$*/route.tcl)
 
-# The second pass extracts the first one's result again and repairs what its
-# own routing left, such as the slew of a net that the new route made longer.
 $(FB)/%/5_eco.odb: $(FB)/%/5_eco.sha
 	$(call flow_run,$*,5_eco,$(call openroad_run,$(FLOW_LIB)/eco.tcl))
 	@cat $(FB)/$*/reports/eco_before_corners.txt
-	$(call flow_run,$*,5_eco_again,FLOW_ECO_SOURCE=5_eco $(call openroad_run,$(FLOW_LIB)/eco.tcl))
-	@cat $(FB)/$*/reports/eco_again_before_corners.txt
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS

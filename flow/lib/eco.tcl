@@ -2,10 +2,7 @@
 # eco.tcl : repair on extracted parasitics of the routed database
 # ==============================================================================
 
-# A second pass repairs what the first one's own routing left, from its result.
-set eco_source      [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "5_route"}]
-set eco_tag         [expr {$eco_source eq "5_route" ? "eco" : "eco_again"}]
-set session_db      $::env(FLOW_BUILD)/$eco_source.odb
+set session_db      $::env(FLOW_BUILD)/5_route.odb
 set session_corners {SS FF}
 source $::env(FLOW_DIR)/lib/session.tcl
 source $flow_dir/lib/checks.tcl
@@ -182,9 +179,9 @@ proc eco_trim_candidates {setup_margin hold_margin guard} {
     return $chosen
 }
 
-eco_extract $build/reports/${eco_tag}_before.spef
-report_corners $build/reports/${eco_tag}_before_corners.txt
-report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_tag}_before_electrical.txt
+eco_extract $build/reports/eco_before.spef
+report_corners $build/reports/eco_before_corners.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_electrical.txt
 lassign [eco_misses] slew_pins setup_wns hold_wns
 utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
     $slew_pins $setup_wns $hold_wns]
@@ -271,13 +268,11 @@ if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0 && [llength $trim_cells
     # the database lost every min-area patch, and sign-off's routing check
     # failed on thousands of markers.
     utl::info FLW 81 "No repair is needed; the routed database is kept."
-    if {$eco_source ne "5_eco"} {
-        file copy -force $build/$eco_source.odb $build/5_eco.odb
-    }
+    file copy -force $build/5_route.odb $build/5_eco.odb
     # The copy keeps the routed database's date, older than the stage's
     # stamp, and make would run the stage again on every call.
     file mtime $build/5_eco.odb [clock seconds]
-    set report_stage $eco_tag
+    set report_stage eco
     source $flow_dir/lib/report.tcl
     return
 }
@@ -374,7 +369,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 82 "ECO: $changed cells new, moved or resized, [llength $trim_cells] delay cells taken out, $rerouted nets to route again."
 
-global_route -end_incremental -congestion_report_file $build/reports/${eco_tag}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Fill and detailed route
@@ -384,10 +379,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -output_maze $build/reports/${eco_tag}_maze.log \
+detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log \
     -drc_report_iter_step 1 -verbose 1
 
-set drc_file [open $build/reports/${eco_tag}_drc.rpt]
+set drc_file [open $build/reports/eco_drc.rpt]
 set drc_markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
 utl::info FLW 83 "ECO detailed route: $drc_markers violations."
@@ -399,4 +394,4 @@ write_db $build/5_eco.odb
 
 # As at the end of the route stage, nothing follows the detailed route in this
 # session, and the figures after the ECO come from the final stage.
-file delete $build/reports/${eco_tag}_before.spef
+file delete $build/reports/eco_before.spef
