@@ -280,23 +280,44 @@ than 50 ps of slack at the first budget. The slice is therefore hardened again
 against 700 ps, and the 33.5 ps must come from those paths unless the top
 buffers the west-column links.
 
-The partition alone reads better than flat timing on every input group, by up
-to 70 ps (``copy_credit`` of u_slice0). Each partition set drives its inputs
-with a BUFx2, but in place the top drives ``slot_valid`` into all four slices
-with one INVx2, which leaves 221 ps of slew at the first cell of u_slice0.
-The credits and ``rst_n`` arrive over long wires with slow edges too, so the
-first cell inside the pin is slower than the partition alone shows. The rest,
-about 25 ps, is the OCV of the top's part of the clock tree, because a capture
-counts from its early arrival and the budget from the late mean. Every input
-group keeps at least 214 ps inside at its second budget, which covers this. On
-the outputs the difference is at most 21.8 ps (link outputs), within the
-margin.
+In flat-02 the partition alone read better than flat timing on every input
+group, by up to 70 ps (``copy_credit`` of u_slice0). Each partition set drove
+its inputs with a BUFx2, but in place the top drove ``slot_valid`` into all
+four slices with one INVx2, which left 221 ps of slew at the first cell of
+u_slice0. The credits and ``rst_n`` arrived over long wires with slow edges
+too, so the first cell inside the pin was slower than the partition alone
+showed. The rest, about 25 ps, is the OCV of the top's part of the clock tree,
+because a capture counts from its early arrival and the budget from the late
+mean. Every input group keeps at least 214 ps inside at its second budget,
+which covers this. The partitions are now hardened with their inputs at the
+80 ps edge that the top holds at the pins (BonettePass-MDF specification,
+section 8.6).
 
-Hold at FF is met through every group except the read-data returns of u_slice1
-and u_slice3, which miss by 0.9 and 1.9 ps at the top's collector registers.
-These are the top's own hold misses of flat-02, and the hold budgets of 0 ps
-stay as they are. The after columns are filled from the flat run on the
-rehardened levels, which has not been made yet.
+Hold at FF was met in flat-02 through every group except the read-data
+returns of u_slice1 and u_slice3, which missed by 0.9 and 1.9 ps at the top's
+collector registers. The hold budgets of 0 ps stay as they are. In the after
+columns, from signoff-03, every group of every instance meets hold at FF.
+
+The second budgets are unchanged in release 1.3. Flat timing on the first
+layout of that release (trial 13a, runs/release-13.rst) gives the worst slack
+of each instance below in ps, in ``func`` and ``shift``, setup at SS and hold
+at FF.
+
+==========  ===========  ===========  ===========  ===========
+Instance    Func setup   Func hold    Shift setup  Shift hold
+==========  ===========  ===========  ===========  ===========
+top         22.1         13.0         839.2        13.0
+u_lookup    122.5        8.7          6307.9       8.7
+u_slice0    63.5         6.5          6337.4       6.5
+u_slice1    63.5         6.5          6292.4       6.5
+u_slice2    63.5         6.5          6340.3       6.5
+u_slice3    63.5         6.5          6316.6       6.5
+==========  ===========  ===========  ===========  ===========
+
+The port budget check passes on that layout at SS and FF. At SS the station
+share is 304.5 ps of 320, the reset 226.7 of 310, the credit 487.1 of 520,
+the link 667.3 of 700 and the return 183.1 of 200 for the slices, and the
+lookup's request 187.1 of 230 and reset 187.9 of 250.
 
 5 Port budgets in shift
 =======================

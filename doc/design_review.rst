@@ -257,10 +257,10 @@ severity means a cost in area or a tidiness fault that no check sees.
        at the pins. The top gives each net into several partitions a buffer
        at every instance and each strap bit a tie cell of its own. The
        comparison fails above 30 ps on any group in ``func`` and ``shift``,
-       and fails on slice views written from the tree stage (specification,
-       section 8.6, and integration notes, section 8.4).
-     - Run signoff-04, ``make check-view-trust`` and
-       ``make check-view-trust-negative``
+       and fails on a slice fast view that carries the slow corner's delays
+       (specification, section 8.6, and integration notes, section 8.4).
+     - Trial 13a, ``make check-view-trust`` and
+       ``make check-view-trust-negative``; no whole release run yet
    * - L4
      - The hand-off SDC of every level sourced the sign-off command's helper
        by its install path, so an integrator's tools could not read it.
@@ -269,12 +269,15 @@ severity means a cost in area or a tidiness fault that no check sees.
        SS and at FF with every reference pin resolved, and the read-back
        fails on an SDC that reads or sources any file (integration notes,
        section 8).
-     - Run signoff-04, ``make handoff`` and ``make handoff-check-negative``
+     - Trial 13b, ``make handoff`` and ``make handoff-check-negative``
    * - L5
      - Threading the scan chains again at the top's tree stage left 8
-       buffers that drive nothing in the final netlist.
+       buffers that drive nothing in the final netlist, each the last of a
+       chain of three.
      - low
-     - The ECO stage takes them out with ``remove_buffers``, which keeps the
-       top's module hierarchy whole.
-     - Run signoff-04, sign-off checks ``lvs`` and ``equiv`` of the top
+     - The ECO stage takes out every buffer that drives only such buffers,
+       24 in all, with ``remove_buffers``, which keeps the top's module
+       hierarchy whole.
+     - Trial 13a (ECO and final stages); the top's ``lvs`` and ``equiv``
+       have not yet been run without the buffers
 

@@ -307,13 +307,15 @@ TT      0.70 V   25 C
 ======  =======  ===========
 
 Each Liberty view is written by ``write_timing_model`` in a session with that
-corner alone, from an SDC without a driving cell on the inputs, so that no
-driver delay is counted into its arcs. A partition's LEF and Liberty are
-written from the database that the flow names for it, and the origin column
-of the manifest gives the stage that wrote each file. In run signoff-01
-both partitions' views came from their routed databases with their extracted
-SPEF, and the top was balanced on them. ``make handoff`` gathered and read
-back every view of that build (26 passed, 0 failed). The Liberty views list
+corner alone, from the flow set with no driving cell on the clock, so that no
+driver delay is counted into its arcs. Its input checks are taken at 80 ps for
+setup and at an ideal edge for hold, and every data input carries a
+``max_transition`` of 80 ps, which the top must hold at the pin. A partition's
+LEF and Liberty are written from the database that the flow names for it, and
+the origin column of the manifest gives the stage that wrote each file. In
+trial 13a both partitions' views came from their routed databases with their
+extracted SPEF, and the top was balanced on them. ``make handoff``
+gathered and read back every view of that build (HANDOFF_COUNT). The Liberty views list
 ``VDD`` and ``VSS`` as plain input pins, and the netlists carry no supply
 connections.
 
@@ -394,37 +396,116 @@ estimates.
 
 ``make check-view-trust`` times the top with the partitions' Liberty views
 and sets each port group's worst slack beside the flat slack of the same
-paths. The differences of run signoff-01 are listed below in ps, view minus
-flat, so a positive figure means that the view reads better. u_slice0 and
-u_slice1 stand for the west and east columns. u_slice2 and u_slice3 read
-within 2.3 ps of them on every group but the credit input of the west column,
-where u_slice2 reads 18.4 ps less optimistic on setup and 9.8 ps more on hold.
+paths, in ``func`` and ``shift``, with setup at SS and hold at FF. A group
+fails where its view reads better than flat timing by more than 30 ps.
 
-==========  ========  ==============  ==============  ==============
-Instance    Group     Setup SS        Hold FF         Pins
-==========  ========  ==============  ==============  ==============
-u_slice0    station   +71.5           +7.2            95
-u_slice0    reset     +53.2           -6.2            1
-u_slice0    credit    +81.4           -35.9           1
-u_slice0    link      -8.2            +23.9           130
-u_slice0    return    +4.0            +6.8            68
-u_slice1    station   +72.4           +6.2            95
-u_slice1    reset     +71.1           -15.7           1
-u_slice1    credit    +35.5           -8.7            1
-u_slice1    link      -12.9           +25.4           130
-u_slice1    return    +4.3            +7.1            68
-u_lookup    request   +68.7           +3.6            186
-u_lookup    reset     +30.7           +2.8            1
-u_lookup    result    +18.4           -4.4            93
-u_lookup    return    +6.3            +3.5            66
-==========  ========  ==============  ==============  ==============
+Each view takes its input checks at the partition's stated input edge, 80 ps
+for setup and an ideal edge for hold, and gives every data input an 80 ps
+slew limit, which the top holds at the pins (BonettePass-MDF specification,
+section 8.6). Before this, every view took its inputs with an ideal edge while
+the top drove some pins with edges of 217 ps and more, and the views read
+input groups up to 73.6 ps better than flat timing (run signoff-03).
 
-The views read input groups up to 81 ps too well at SS, because each view's
-input checks are taken with an ideal edge, while in place a long top net
-arrives with a slow one. An integrator should keep that much margin on the
-partitions' inputs when timing the top on its views, and read hold on the
-credit input from flat timing. The full table is
-``build/handoff/flat/view_trust.txt``.
+What remains after the edge is fixed has three parts, and the bound covers
+the largest with margin.
+
+- ``write_timing_model`` writes no derate into a view, so a view's input check
+  holds the partition's own clock and data at nominal delay, while flat
+  timing derates them by 5%. The slice's own latency is 259 ps at SS and the
+  longest path from a pin to its first register about 110 ps, which gives
+  about 18 ps on setup.
+- The block pins' delays count from the register nearest the mean clock
+  arrival. The session with views sees the top's registers only, and the flat
+  session every register of both levels, so the two pick registers up to
+  25.8 ps apart at SS and 14 ps at FF. This moves the groups that reach block
+  pins: the credits, the copy links and, in ``shift``, the scan ports.
+- The view's input capacitance leaves out the wire inside the pin, which
+  changes the top's driver delay by a few ps.
+
+The bound is therefore 30 ps, the margin of the second budgets
+(constraints notes, section 4.4). The differences of trial 13a, the first
+layout with the partitions hardened at the 80 ps edge (runs/release-13.rst),
+are listed below in ps for ``func``, view minus flat, so a positive figure
+means that the view reads better, beside those of run signoff-03.
+
+==========  ========  =============  =============  =============  =============
+Instance    Group     Setup before   Setup after    Hold before    Hold after
+==========  ========  =============  =============  =============  =============
+u_lookup    request   +68.1          -1.9           +3.5           +6.6
+u_lookup    reset     +22.4          -9.9           +5.0           +7.8
+u_lookup    result    +7.3           +5.9           -5.6           +2.8
+u_lookup    return    +6.4           +11.5          +3.7           +3.4
+u_slice0    station   +71.5          -11.0          +6.9           +7.0
+u_slice0    reset     +48.1          -9.6           -6.9           +6.5
+u_slice0    credit    +73.6          +18.0          -28.1          -13.4
+u_slice0    link      -8.0           -21.1          +20.9          +26.2
+u_slice0    return    +3.4           +3.2           +7.1           +7.4
+u_slice1    station   +71.6          -10.6          +6.2           +8.2
+u_slice1    reset     +68.0          -11.6          -15.7          +7.4
+u_slice1    credit    +32.8          +17.9          -6.3           -12.9
+u_slice1    link      -9.6           -23.9          +22.7          +27.9
+u_slice1    return    +4.3           +4.5           +7.1           +7.1
+u_slice2    station   +71.5          -11.6          +6.6           +6.4
+u_slice2    reset     +46.6          -10.0          -5.7           +6.4
+u_slice2    credit    +67.8          +19.4          -27.9          -13.8
+u_slice2    link      -6.7           -21.3          +22.9          +27.2
+u_slice2    return    +3.4           +3.3           +7.8           +7.5
+u_slice3    station   +71.7          -14.0          +5.7           +8.2
+u_slice3    reset     +67.8          -11.7          -15.6          +7.5
+u_slice3    credit    +34.7          +18.7          -7.4           -13.3
+u_slice3    link      -9.3           -23.8          +22.3          +28.8
+u_slice3    return    +4.3           +4.0           +7.2           +7.5
+==========  ========  =============  =============  =============  =============
+
+The differences in ``shift`` are listed below in the same form. The scan
+group is timed in ``shift`` only.
+
+==========  ========  =============  =============  =============  =============
+Instance    Group     Setup before   Setup after    Hold before    Hold after
+==========  ========  =============  =============  =============  =============
+u_lookup    request   +68.1          -1.9           +3.5           +6.6
+u_lookup    reset     +22.4          -9.9           +5.0           +7.8
+u_lookup    result    +7.3           +5.9           -5.6           +2.8
+u_lookup    return    +6.4           +11.5          +3.7           +3.4
+u_lookup    scan      +22.4          +25.3          -15.1          -12.3
+u_slice0    station   +71.5          -11.0          +6.9           +7.0
+u_slice0    reset     +48.1          -9.7           -6.9           +6.5
+u_slice0    credit    +73.6          +18.0          -28.1          -13.4
+u_slice0    link      -8.0           -21.1          +20.9          +26.2
+u_slice0    return    +3.4           +3.2           +7.1           +7.4
+u_slice0    scan      +29.1          +26.6          -22.3          -18.2
+u_slice1    station   +71.6          -10.6          +6.2           +8.2
+u_slice1    reset     +68.0          -11.6          -15.7          +7.4
+u_slice1    credit    +32.8          +17.9          -6.3           -12.9
+u_slice1    link      -9.6           -23.9          +22.7          +27.9
+u_slice1    return    +4.3           +4.5           +7.1           +7.1
+u_slice1    scan      -9.6           +25.8          -25.8          -16.2
+u_slice2    station   +71.5          -11.6          +6.6           +6.4
+u_slice2    reset     +46.6          -10.0          -5.7           +6.4
+u_slice2    credit    +67.8          +19.4          -27.9          -13.8
+u_slice2    link      -6.7           -21.3          +22.9          +27.2
+u_slice2    return    +3.4           +3.3           +7.8           +7.5
+u_slice2    scan      +30.1          +26.7          -24.4          -15.2
+u_slice3    station   +71.7          -14.0          +5.7           +8.2
+u_slice3    reset     +67.8          -11.7          -15.6          +7.5
+u_slice3    credit    +34.7          +18.7          -7.4           -13.3
+u_slice3    link      -9.3           -23.8          +22.3          +28.8
+u_slice3    return    +4.3           +4.0           +7.2           +7.5
+u_slice3    scan      -5.5           -20.8          -42.4          -13.7
+==========  ========  =============  =============  =============  =============
+
+The largest differences left are the hold of the copy links at FF, up to
+28.8 ps, and the setup of the scan ports in ``shift``, up to 26.7
+ps, both set mostly by the reference register of the block pins. On setup, the station,
+request and reset groups now read worse in their views than in flat timing,
+because the views take setup at 80 ps while the top's edges at those pins are
+sharper. The full table is ``build/handoff/flat/view_trust.txt``.
+
+``make check-view-trust-negative`` gives the slices a fast view that carries
+the slow corner's delays, as a view written with both corners loaded once
+did. The comparison then fails on the hold of every slice's link and return
+outputs, by 140 to 175 ps. Slice views written with the old ideal edge fail
+it too, on the credits and the scan ports at up to 47.8 ps (trial 13a).
 
 9 Sign-off state
 ================
@@ -435,4 +516,6 @@ checks passes, flat timing in both modes at both corners and the port budget
 at SS and FF among them. The pending list is empty. The latest of the top's
 port registers, behind the response collector's read gates, comes 38.3 ps
 after the top's mean at SS, against 47.05 ps. The sign-off state and what is
-still open are given in the README.
+still open are given in the README. The views, pins and figures of section 8
+describe release 1.3, which is in progress: its top does not yet sign off on
+the port-register skew and on two slew pins (runs/release-13.rst).

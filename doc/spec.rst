@@ -700,6 +700,12 @@ scan flop has a clock, and sign-off fails where one has none. For the same
 reason the flow reads one SDC with ``scan_en`` left free. Placement, clock tree
 synthesis and repair then time the gated registers and repair shift hold.
 
+After the tree is built, each chain is threaded again through its clock
+groups in a serpentine, the later clock first inside a group. The last flop
+of a chain is a register of its ``scan_out`` port, so at the top a chain whose
+last group comes more than 10 ps after the median arrival of the top's flops
+ends instead on the group nearest that median.
+
 12 Routing and cell mix
 =======================
 
@@ -726,7 +732,9 @@ them, less their delay, stays 5 ps above the ECO's hold margin at both
 corners. A path into the top from a block pin needs that setup slack, since
 flat timing counts the block pins' external delays from the mean arrival of
 every register, which the slices dominate, and the top's own constraints
-from that of the top's registers: 25.8 ps apart at SS in signoff-02.
+from that of the top's registers: 25.8 ps apart at SS in signoff-02. The ECO
+stage also takes out every buffer that drives nothing, or only such buffers,
+which the scan threading at the top's tree stage leaves behind.
 
 SLVT cells are at most 28% of the cells. The limit is counted over the placed
 design and is also held at each level, to keep the levels independent.

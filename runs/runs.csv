@@ -50,3 +50,8 @@ signoff-03,mdf_slice,6_final and GDS from a clean checkout (equal by SHA-256 to 
 signoff-03,mdf_lookup,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,00d40b0
 signoff-03,mdf_top,6_final and GDS from a clean checkout with the read-gate delay, reset bound and ECO hold margin of 22 ps; whole sign-off run PASS (29) and release PASS (30),35.5,0.0,12.2,0,0,1032.9,6923,,00d40b0
 flat-05,all levels,flat timing and clock tree over both levels of signoff-03 (pass in both modes at both corners; func SS setup at the top +24.0 ps; skew 70.5 ps); port budget passes,24.0,,6.8,,,,,,00d40b0
+release13-run1,mdf_slice,6_final and GDS from a clean checkout; whole sign-off run PASS (27); release run stopped,12.7,0.0,6.5,0,0,3032.5,18746,60.0,c91d62c
+release13-run1,mdf_lookup,6_final and GDS from a clean checkout; whole sign-off run PASS (27) and release PASS (28),122.5,0.0,3.8,0,0,1347.2,8856,61.9,c91d62c
+release13-run1,mdf_top,5_route; ECO stage stopped with DRT-0222 on the drivers of unloaded buffers,9.6,0.0,12.0,0,,,,,c91d62c
+trial-13a,mdf_top,6_final by hand from the route stage of release13-run1; sign-off timing FAIL (port-register skew 56.9 ps; 2 slew pins); flat timing and port budget pass; view comparison within 30 ps,38.1,0.0,13.0,0,0,1102.4,7545,,a74aac4
+trial-13b,mdf_top,6_final by hand from the tree stage with chain tails moved and a second ECO pass (taken back); sign-off timing FAIL (setup -4.8 ps; port-register skew 49.7 ps; 2 slew pins),-6.3,-6.3,16.9,0,0,,7673,,3dd98c8

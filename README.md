@@ -11,10 +11,12 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level of run signoff-03: the lookup at
+The picture shows the routed top level of trial 13b (release 1.3 in
+progress, `runs/release-13.rst`), drawn by the flow's GDS stage: the lookup at
 half height beside the west strip, the four slices in two columns on either
 side of the spine, and the spine from the lookup's east edge to the east edge
-of the die. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
+of the die. SRAMs are drawn by kind, the cells as a density tint, and the
+labels are in capitals because the drawing font has no others. The outline is 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
 ## Release 1.2
 
@@ -36,6 +38,49 @@ every own check of `make signoff` passes:
 
 The `--release` runs were made from the same build, each with its own `--out`
 under `build/signoff/release`. The pending list is empty.
+
+## Release 1.3, in progress
+
+The main branch holds the changes of release 1.3, which no `make signoff` has
+yet built from end to end (`runs/release-13.rst`):
+
+- Each partition is hardened with its data inputs at an 80 ps edge for setup
+  and an ideal edge for hold, and its Liberty views carry 80 ps as the slew
+  limit of each data input. The top buffers every net into several
+  partitions at each instance, ties each strap bit at its pin and holds every
+  partition input pin to 80 ps (`doc/spec.rst`, section 8.6).
+- `make check-view-trust` fails where a view reads better than flat timing by
+  more than 30 ps on any group, in `func` and `shift`, and
+  `make check-view-trust-negative` plants a fast view that carries the slow
+  corner's delays.
+- The hand-off SDC of each level, mode and corner is written from the final
+  layout with every reference resolved, and the read-back fails on an SDC
+  that reads or sources a file (`make handoff-check-negative`).
+- The ECO stage takes out the top's unloaded buffers, dates its kept copy so
+  that make does not run it again, and runs a second time on its own result.
+- The top's scan chains end on the clock group nearest the median arrival.
+- `make signoff` also runs `signoff run --release` at every level.
+- The layout pictures draw the floorplan in solid colours.
+
+Three `make signoff` attempts were stopped before their end, and the top of
+the first was carried on by hand as trials 13a and 13b. Both partitions gave
+SIGNOFF PASS (27 checks each) and the lookup's release run PASS (28). On the
+layout of trial 13a, flat timing passes in both modes at both corners
+(func SS setup top +22.1, lookup +122.5, slices +63.5 ps; FF hold top +13.0,
+lookup +8.7, slices +6.5 ps), the port budget passes at SS and FF, and the view
+comparison passes at its bound of 30 ps with +28.8 ps at most, against
++73.6 ps in release 1.2. The top's sign-off timing fails on two items, which
+stand in `signoff/pending`:
+
+| Item | Limit | Best figure | Cause |
+|---|---|---|---|
+| Port-register skew | 47.05 ps | 49.7 ps (trial 13b; 56.9 ps in 13a) | The collector's registers behind the read gates enabled from a slice, about 50 ps after a mean that fell by 23 ps when the top was balanced to the new views |
+| Slew at SS | 320 ps | two pins at 385.2 and 359.2 ps (trial 13a) | Nets that the ECO's own repair made, each a BUFx2 driving about 120 um; a second ECO pass left two others and was taken back |
+
+The top's whole sign-off run (DRC, LVS, equivalence and the rest), the release
+runs and the own checks other than flat timing, the port budget and the view
+comparison were not run on release 1.3. Release 1.2 below is the last layout
+that every level signs off.
 
 ## Targets and results
 
@@ -91,13 +136,15 @@ delay cells that a path short of setup margin does not need.
 Still open: the IR result rests on an assumed 16 um bump pad on a centred
 50 um array, which chip integration must confirm. The top's port-register
 skew is 38.3 ps against 47.05 ps, and the registers behind the delayed read
-gates set it. The dead buffers that the scan restitch leaves in the top are
-kept, because their removal from the hierarchical netlist crashed repair.
-The top's ECO repairs hold 10 ps above its route margin and added 992 hold
-buffers in signoff-03. Make runs a partition's ECO stage again on every call
-when that stage kept the routed database, because the copy keeps the routed
-database's date; this takes about two minutes a call and changes no result
-(`runs/signoff-03.rst`). The ECO's step that takes out unneeded hold delay cells found none in signoff-03, so it has not yet removed a cell in a flow run; it was tried only in a session of its own on the routed top of signoff-02 (`runs/top-route-05.rst`). The pending list is empty; the testbench's known
+gates set it. In release 1.2 the dead buffers that the scan restitch leaves in the top are
+kept, because their removal from the hierarchical netlist crashed repair; the
+main branch takes them out in the ECO stage with `remove_buffers` (24, in eight
+chains of three, in trial 13a). The top's ECO repairs hold 10 ps above its
+route margin and added 992 hold buffers in signoff-03. In release 1.2 make
+runs a partition's ECO stage again on every call when that stage kept the
+routed database, because the copy keeps the routed database's date
+(`runs/signoff-03.rst`); the main branch dates the copy, which no second
+`make signoff` has yet been run to show. The ECO's step that takes out unneeded hold delay cells found none in signoff-03, so it has not yet removed a cell in a flow run; it was tried only in a session of its own on the routed top of signoff-02 (`runs/top-route-05.rst`). The pending list is empty; the testbench's known
 weaknesses are in `doc/verification.rst`.
 
 ## Layout of the repository
@@ -145,5 +192,9 @@ misses, and keeps the routed database when it finds none.
 project's own checks are `make check-floorplan`, `make xsim`, `make
 scan-sim-all`, `make check-vt`, `make check-channels`, `make
 check-clock-tree` (both corners), `make check-flat-timing` (reports in
-`build/handoff/flat`), `make check-view-trust` and `make check-port-budget`,
-and `make checks-negative` runs their planted-fault cases.
+`build/handoff/flat`), `make check-view-trust` (views within 30 ps of flat
+timing on every group) and `make check-port-budget`, and `make
+checks-negative` runs their planted-fault cases, `make
+check-view-trust-negative` and `make handoff-check-negative` among them.
+`make check-hold-cells` counts the hold delay cells of every level by path
+class; it is a measurement and judges nothing.
