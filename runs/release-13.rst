@@ -178,7 +178,16 @@ Sign-off timing of the top          setup -4.8 ps, hold +16.9 ps; port-register 
                                     49.7 ps; two slew pins (368.6 and 327.3 ps)
 ==================================  ================================================
 
-HANDOFF_13B
+``make handoff HANDOFF_FLOW=`` on trial 13b wrote the hand-off SDC of every
+level, mode and corner and read every view back, and the negative case failed
+on the planted file alone:
+
+.. code-block:: text
+
+   PASS mdf_top sdc func FF: read alone with no warning, clocks clk, 1890 port delays from a reference pin, written back unchanged
+   handoff_check: 32 passed, 0 failed
+   broken:   FAIL mdf_slice sdc func SS: mdf_slice.func.slow.sdc sources /opt/signoff/sdc.tcl
+   PASS handoff_check_negative
 
 6 Not run
 =========

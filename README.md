@@ -77,9 +77,10 @@ stand in `signoff/pending`:
 | Port-register skew | 47.05 ps | 49.7 ps (trial 13b; 56.9 ps in 13a) | The collector's registers behind the read gates enabled from a slice, about 50 ps after a mean that fell by 23 ps when the top was balanced to the new views |
 | Slew at SS | 320 ps | two pins at 385.2 and 359.2 ps (trial 13a) | Nets that the ECO's own repair made, each a BUFx2 driving about 120 um; a second ECO pass left two others and was taken back |
 
-The top's whole sign-off run (DRC, LVS, equivalence and the rest), the release
-runs and the own checks other than flat timing, the port budget and the view
-comparison were not run on release 1.3. Release 1.2 below is the last layout
+The hand-off of trial 13b was written and read back (32 passed, 0 failed), and
+its negative case passes. The top's whole sign-off run (DRC, LVS, equivalence
+and the rest), the release runs and the other own checks were not run on
+release 1.3. Release 1.2 below is the last layout
 that every level signs off.
 
 ## Targets and results
