@@ -46,6 +46,10 @@ Trial      Commit   What was run, in the build folder of run 1
 13b        3dd98c8  The top from its tree stage with the chain-tail and
                     second-ECO changes of section 4, then ``signoff run`` with
                     ``--only electrical,slack,clocks`` and the hand-off.
+13c        e281593  The top's ECO and final stages again from the route stage
+                    of trial 13b, with one ECO pass whose slew repair runs a
+                    second time on the legal places of its buffers (not
+                    committed), then the same sign-off timing.
 =========  =======  ===========================================================
 
 2 Unloaded buffers
@@ -136,13 +140,29 @@ to 361.8 ps, while the read gates kept their extra delay. The cause is
 therefore the delayed read gates against a mean that moved, and the chain
 ends were only part of it.
 
-The two slew pins are on nets that the ECO's own repair made and routed. In
-trial 13a a BUFx2 that the repair placed drove about 120 um to the next
-buffer. A second ECO pass on the ECO's result (trial 13b) repaired those two
-and routed every net again, which left two other pins over (368.6 and
-327.3 ps, again a BUFx2 driving about 120 um) and a setup miss of -4.8 ps on
+The two slew pins come out of the ECO, which routes every net again: neither
+was over the limit in the ECO's own reading before its repair. A second ECO
+pass on the ECO's result (trial 13b) repaired those two and routed every net
+again, which left two other pins over (368.6 and 327.3 ps, the first a BUFx2
+that drives about 120 um) and a setup miss of -4.8 ps on
 ``u_slice3/scan_out[1]`` to ``scan_out[41]``. The second pass was taken back
-(commit 187445a). Both misses stay in the pending list.
+(commit 187445a).
+
+The legalizer may move a repair buffer up to 120 um at the top, so trial 13c
+ran the ECO's slew repair once more after legalization. That repair found 43
+more slew misses and mended them, but the final database still had two pins
+over, and one of them is ``wire361/A`` again (381.5 ps, against 385.2 ps in
+trial 13a). That net was within the limit before the ECO, so the miss comes
+from the ECO's detailed routing of every net again, which no repair before it
+can see. The change was not committed. Three attempts have missed the slew
+limit, and both misses stay in the pending list.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 146 slew violations.
+   [INFO RSZ-0034] Found 43 slew violations.
+   fail slew/func/SS: 2 pins over; worst wire361/A 0.3815 ns (at most 0.32), wire353/A 0.3294 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.050365 ns (at most 0.04705), u_collect.g_source[3].data_q[61]$_DFF_P_/CLK at 0.4125, mean 0.3621; 1 of 448 port registers over
 
 5 Figures
 =========
@@ -176,6 +196,18 @@ Figure                              Trial 13b
 Top, flow final                     setup -6.3 ps, hold +16.9 ps, 7,673 cells
 Sign-off timing of the top          setup -4.8 ps, hold +16.9 ps; port-register skew
                                     49.7 ps; two slew pins (368.6 and 327.3 ps)
+==================================  ================================================
+
+The figures of trial 13c are listed below. Its route stage is that of the
+current flow, and its ECO differs from the current one only in the repeated
+slew repair.
+
+==================================  ================================================
+Figure                              Trial 13c
+==================================  ================================================
+Top, flow final                     setup +28.7 ps, hold +13.0 ps, 7,521 cells
+Sign-off timing of the top          setup +29.4 ps, hold +13.0 ps; port-register skew
+                                    50.4 ps; two slew pins (381.5 and 329.4 ps)
 ==================================  ================================================
 
 ``make handoff HANDOFF_FLOW=`` on trial 13b wrote the hand-off SDC of every

@@ -63,7 +63,7 @@ yet built from end to end (`runs/release-13.rst`):
 - The layout pictures draw the floorplan in solid colours.
 
 Three `make signoff` attempts were stopped before their end, and the top of
-the first was carried on by hand as trials 13a and 13b. Both partitions gave
+the first was carried on by hand as trials 13a, 13b and 13c. Both partitions gave
 SIGNOFF PASS (27 checks each) and the lookup's release run PASS (28). On the
 layout of trial 13a, flat timing passes in both modes at both corners
 (func SS setup top +22.1, lookup +122.5, slices +63.5 ps; FF hold top +13.0,
@@ -74,8 +74,8 @@ stand in `signoff/pending`:
 
 | Item | Limit | Best figure | Cause |
 |---|---|---|---|
-| Port-register skew | 47.05 ps | 49.7 ps (trial 13b; 56.9 ps in 13a) | The collector's registers behind the read gates enabled from a slice, about 50 ps after a mean that fell by 23 ps when the top was balanced to the new views |
-| Slew at SS | 320 ps | two pins at 385.2 and 359.2 ps (trial 13a) | Nets that the ECO's own repair made, each a BUFx2 driving about 120 um; a second ECO pass left two others and was taken back |
+| Port-register skew | 47.05 ps | 49.7 ps (trial 13b; 50.4 in 13c, 56.9 in 13a) | The collector's registers behind the read gates enabled from a slice, about 50 ps after a mean that fell by 23 ps when the top was balanced to the new views |
+| Slew at SS | 320 ps | two pins, worst 368.6 ps (13b), 381.5 (13c), 385.2 (13a) | The ECO routes every net again, and a net within the limit before it comes out over; a second ECO pass and a second slew repair after legalization did not clear it |
 
 The hand-off of trial 13b was written and read back (32 passed, 0 failed), and
 its negative case passes. The top's whole sign-off run (DRC, LVS, equivalence
