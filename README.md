@@ -56,8 +56,8 @@ yet built from end to end (`runs/release-13.rst`):
 - The hand-off SDC of each level, mode and corner is written from the final
   layout with every reference resolved, and the read-back fails on an SDC
   that reads or sources a file (`make handoff-check-negative`).
-- The ECO stage takes out the top's unloaded buffers, dates its kept copy so
-  that make does not run it again, and runs a second time on its own result.
+- The ECO stage takes out the top's unloaded buffers and dates its kept copy
+  so that make does not run it again.
 - The top's scan chains end on the clock group nearest the median arrival.
 - `make signoff` also runs `signoff run --release` at every level.
 - The layout pictures draw the floorplan in solid colours.
