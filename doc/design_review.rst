@@ -305,3 +305,28 @@ severity means a cost in area or a tidiness fault that no check sees.
        slew again after legalization, and reports the slew on its own
        extraction after routing (specification, section 12).
      - Trials 13d to 13f and run signoff-04 (every level's slew passes)
+   * - L8
+     - The ECO repaired hold in one round to the route's margin plus 10 ps,
+       22 ps at the top, on every build, since the routed top always has
+       slew misses. In signoff-04 it put 1,129 of the top's 1,692 hold
+       delay cells in, while the routed database's own extraction read the
+       worst hold at 7.7 ps at FF with 6 endpoints under 10 ps.
+     - medium
+     - The ECO runs in two rounds, each a stage with its own database; the
+       second extracts the first round's own routing and repairs hold on it,
+       to 10 ps at the top, 5 ps in the slice and misses only in the lookup.
+       The top's first round repairs misses only (specification, section 12).
+     - Trial 14a (``runs/release-14.rst``): 571 hold delay cells at the top;
+       flat timing, the view comparison and the port budget pass. No
+       release run yet.
+   * - L9
+     - Most of the partitions' hold delay cells sit on scan hops between
+       clock groups whose clock paths part near the root: 1,796 of the
+       slices' 3,764 scan hop cells in signoff-04 would leave their hop
+       under 0 ps without them.
+     - low
+     - Not changed. A walk down the clock tree in each chain took the slice
+       from 1,334 hold delay cells to 537 (trial 14d), but its longer hops
+       drew more power at TT than the cells had; the flow keeps the walk as
+       an option that no level sets (specification, section 11).
+     - Trials 14b to 14f and 14h; open

@@ -704,13 +704,32 @@ reason the flow reads one SDC with ``scan_en`` left free. Placement, clock tree
 synthesis and repair then time the gated registers and repair shift hold.
 
 After the tree is built, each chain is threaded again through its clock
-groups in a serpentine, the later clock first inside a group. The first flop
-of a chain is a register of its ``scan_in`` port and the last flop one of its
-``scan_out`` port, so both count in the clock check of registers on port
-paths. At the top, a chain whose last group comes more than 10 ps after the
-median arrival of the top's flops ends instead on the group nearest that
-median, and a chain whose first group does starts instead on the nearest
-other group of the same clock edge.
+groups, the flops of one clock net, in a serpentine over the groups'
+centres, the later clock first inside a group. The first flop of a chain is
+a register of its ``scan_in`` port and the last flop one of its ``scan_out``
+port, so both count in the clock check of registers on port paths. At the
+top, a chain whose last group comes more than 10 ps after the median arrival
+of the top's flops ends instead on the group nearest that median, and a chain
+whose first group does starts instead on the nearest other group of the same
+clock edge.
+
+A hop between two groups of the serpentine often crosses between branches of
+the clock tree whose paths part near the root, and the 5% derate on the
+unshared part and the 10 ps hold uncertainty then ask for a hold delay cell:
+most of the partitions' hold delay cells sit on such hops (release 1.4
+record, section 3). The flow can instead thread a chain's groups in the order
+of a walk down the clock tree (``scan_group_order tree`` in a level's
+``clock.tcl``), where each tree net's own flops and the subtrees below it
+follow latest mean arrival first, so that consecutive groups share their
+clock path down to their last common net; with ``tree_near`` the subtrees
+below a net follow nearest first instead, to keep the hops short. Either walk
+also moves a chain end that lies more than 10 ps before the median. In trial
+14d the walk took the slice from 1,334 hold delay cells to 537, but its scan
+hops were 60% longer, and the slice's cells drew 0.042 mW more at TT on the
+workload (12.626 against 12.584 mW), more than the hold delay cells had
+drawn (0.033 mW). No level uses either walk in release 1.4, whose power at
+TT may be higher at no level than in release 1.3 (release 1.4 record,
+sections 3 and 5).
 
 12 Routing and cell mix
 =======================
@@ -728,9 +747,20 @@ The specification's top routing layer for signals and the clock is M7, and
 the top's signals route on M2 to M7 and its clock on M6 and M7. M8 and M9
 carry only the grid, M8 with straps every 12.5 um.
 
-The ECO stage repairs the routed database on extracted parasitics: slew, then
-hold to 10 ps above the route's hold margin, because the repair sees
-estimated wires on the nets that it changes. A changed net loses its
+The ECO stage repairs the routed database on extracted parasitics in two
+rounds, each a stage with its own database. Round 1 reads the routed
+database and repairs slew, setup and hold; round 2 reads round 1's database,
+extracts round 1's own routing, and repairs the hold that this routing left
+under the level's margin. A round without a miss keeps its input database.
+The margins are 5 ps in the slice in both rounds and 0 ps (misses only) in
+the lookup. At the top, round 1 repairs misses only, since it routes every
+net again, and round 2 repairs to 10 ps, which cover the largest optimism of
+a partition view on a hold group with little flat slack (+8.4 ps at FF in
+signoff-04) and round 2's own routing. Until release 1.3 the ECO repaired
+hold in one round to 10 ps above the route's hold margin, 22 ps at the top,
+and put 1,129 delay cells into the top in signoff-04, where the routed
+database's extraction read the worst hold at 7.7 ps at FF and only 6
+endpoints below 10 ps. A changed net loses its
 extracted parasitics, so the ECO sets the timer's parasitics source to the
 placement estimate once the SPEF is read: without it a changed net reads no
 wire at all, and a repair can then leave a weak buffer on a long net. The

@@ -51,9 +51,9 @@ openroad_run = FLOW_SCRIPT=$(1) openroad -no_init -exit $(FLOW_LIB)/run.tcl
 FORCE:
 
 .PRECIOUS: $(FB)/%/1_synth.sha $(FB)/%/2_floorplan.sha $(FB)/%/3_place.sha $(FB)/%/4_cts.sha \
-	$(FB)/%/5_route.sha $(FB)/%/5_eco.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
+	$(FB)/%/5_route.sha $(FB)/%/5_eco.sha $(FB)/%/5_hold.sha $(FB)/%/6_final.sha $(FB)/%/6_final.gds.sha $(FB)/%/7_views.sha \
 	$(FB)/%/1_synth.v $(FB)/%/2_floorplan.odb $(FB)/%/3_place.odb $(FB)/%/4_cts.odb \
-	$(FB)/%/5_route.odb $(FB)/%/5_eco.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds \
+	$(FB)/%/5_route.odb $(FB)/%/5_eco.odb $(FB)/%/5_hold.odb $(FB)/%/6_final.odb $(FB)/%/6_final.gds \
 	$(FB)/%/6_final.v $(FB)/%/6_final.def $(FB)/%/6_final.spef
 
 # ------------------------------------------------------------------------------
@@ -128,14 +128,24 @@ $(FB)/%/5_eco.sha: $(FB)/%/5_route.odb FORCE
 	  $(FLOW_DIR)/$*/route.tcl)
 
 $(FB)/%/5_eco.odb: $(FB)/%/5_eco.sha
-	$(call flow_run,$*,5_eco,$(call openroad_run,$(FLOW_LIB)/eco.tcl))
+	$(call flow_run,$*,5_eco,FLOW_ECO_ROUND=1 $(call openroad_run,$(FLOW_LIB)/eco.tcl))
 	@cat $(FB)/$*/reports/eco_before_corners.txt
+
+# Round 2: hold on the extracted parasitics of round 1's own routing
+$(FB)/%/5_hold.sha: $(FB)/%/5_eco.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
+	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl \
+	  $(FLOW_DIR)/$*/route.tcl)
+
+$(FB)/%/5_hold.odb: $(FB)/%/5_hold.sha
+	$(call flow_run,$*,5_hold,FLOW_ECO_ROUND=2 $(call openroad_run,$(FLOW_LIB)/eco.tcl))
+	@cat $(FB)/$*/reports/hold_before_corners.txt
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
 
-$(FB)/%/6_final.sha: $(FB)/%/5_eco.odb FORCE
+$(FB)/%/6_final.sha: $(FB)/%/5_hold.odb FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) $(call flow_session_files,$*) $(FLOW_LIB)/checks.tcl \
 	  $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl)
 
@@ -192,7 +202,7 @@ $(FB)/%.lef $(FB)/%_slow.lib $(FB)/%_fast.lib $(FB)/%_typical.lib: $$(dir $(FB)/
 # Targets by level
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% gds-% views-% ci-place-slice flow-all
+.PHONY: synth-% floorplan-% place-% cts-% route-% eco-% hold-% final-% gds-% views-% ci-place-slice flow-all
 
 synth-%: $(FB)/$$(flow_level_$$*)/1_synth.v ;
 floorplan-%: $(FB)/$$(flow_level_$$*)/2_floorplan.odb ;
@@ -200,6 +210,7 @@ place-%: $(FB)/$$(flow_level_$$*)/3_place.odb ;
 cts-%: $(FB)/$$(flow_level_$$*)/4_cts.odb ;
 route-%: $(FB)/$$(flow_level_$$*)/5_route.odb ;
 eco-%: $(FB)/$$(flow_level_$$*)/5_eco.odb ;
+hold-%: $(FB)/$$(flow_level_$$*)/5_hold.odb ;
 final-%: $(FB)/$$(flow_level_$$*)/6_final.odb ;
 gds-%: $(FB)/$$(flow_level_$$*)/6_final.gds ;
 views-%: $(FB)/$$(flow_level_$$*)/views/stamp ;

@@ -2,7 +2,21 @@
 # eco.tcl : repair on extracted parasitics of the routed database
 # ==============================================================================
 
-set session_db      $::env(FLOW_BUILD)/5_route.odb
+# The stage runs in two rounds, each a stage of its own with its database.
+# Round 1 (5_eco) reads the routed database, repairs slew, setup and hold
+# misses, takes out unneeded delay cells and routes again. Round 2 (5_hold)
+# reads round 1's database, extracts the ECO's own routing, and repairs hold
+# on those parasitics to the level's eco_extracted_hold_margin, so that the
+# margin of round 1 need not cover the effect of its own routing.
+set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+    utl::error FLW 103 "FLOW_ECO_ROUND must be 1 or 2, not $eco_round."
+}
+set eco_in  [dict get {1 5_route 2 5_eco} $eco_round]
+set eco_out [dict get {1 5_eco 2 5_hold} $eco_round]
+set eco_tag [dict get {1 eco 2 hold} $eco_round]
+
+set session_db      $::env(FLOW_BUILD)/$eco_in.odb
 set session_corners {SS FF}
 source $::env(FLOW_DIR)/lib/session.tcl
 source $flow_dir/lib/checks.tcl
@@ -212,12 +226,12 @@ proc eco_trim_candidates {setup_margin hold_margin guard} {
     return $chosen
 }
 
-eco_extract $build/reports/eco_before.spef
-report_corners $build/reports/eco_before_corners.txt
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_electrical.txt
+eco_extract $build/reports/${eco_tag}_before.spef
+report_corners $build/reports/${eco_tag}_before_corners.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_tag}_before_electrical.txt
 lassign [eco_misses] slew_pins setup_wns hold_wns
-utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
-    $slew_pins $setup_wns $hold_wns]
+utl::info FLW 80 [format "Before the ECO round %d: %d slew pins over, setup %.1f ps, hold %.1f ps." \
+    $eco_round $slew_pins $setup_wns $hold_wns]
 
 # A routed database with a miss is repaired with slew 10% inside the limit, or
 # the level's own eco_slew_margin, and hold to the level's route margin plus
@@ -229,16 +243,35 @@ utl::info FLW 80 [format "Before the ECO: %d slew pins over, setup %.1f ps, hold
 if {![info exists eco_slew_margin]} {
     set eco_slew_margin 10
 }
-set eco_hold_margin [expr {$route_hold_margin + 10.0}]
+# Each round repairs hold on the extracted parasitics of the routing that it
+# starts from: round 2 to the level's eco_extracted_hold_margin, by default
+# 0 ps, which repairs only misses, and round 1 to eco_first_hold_margin, by
+# default the same. Round 2 repairs what round 1's own routing left under
+# the margin. Until release 1.3 the ECO repaired hold in one round to the
+# route margin plus 10 ps, 22 ps at the top, which put 1,129 delay cells
+# into the top in signoff-04 while the routed database's extraction read its
+# worst hold at 7.7 ps (trial 14a).
+if {![info exists eco_extracted_hold_margin]} {
+    set eco_extracted_hold_margin 0.0
+}
+if {![info exists eco_first_hold_margin]} {
+    set eco_first_hold_margin $eco_extracted_hold_margin
+}
+set eco_hold_margin [expr {$eco_round == 1 ? $eco_first_hold_margin : $eco_extracted_hold_margin}]
+# Round 1 runs on any miss, round 2 also where hold is under the margin.
+set eco_hold_floor [expr {$eco_round == 2 ? $eco_extracted_hold_margin : 0.0}]
 
 if {![info exists eco_trim_guard]} {
     set eco_trim_guard 5.0
 }
+# Delay cells are taken out in round 1 only, against the larger of the two
+# rounds' margins, so that round 2 does not put them back.
 set trim_cells {}
-if {[info exists eco_trim_setup_margin]} {
-    set trim_cells [eco_trim_candidates $eco_trim_setup_margin $eco_hold_margin $eco_trim_guard]
+if {$eco_round == 1 && [info exists eco_trim_setup_margin]} {
+    set trim_hold_margin [expr {max($eco_first_hold_margin, $eco_extracted_hold_margin)}]
+    set trim_cells [eco_trim_candidates $eco_trim_setup_margin $trim_hold_margin $eco_trim_guard]
     utl::info FLW 88 [format "Delay cells to take out: %d (setup margin %.1f ps, hold margin %.1f + %.1f ps)." \
-        [llength $trim_cells] $eco_trim_setup_margin $eco_hold_margin $eco_trim_guard]
+        [llength $trim_cells] $eco_trim_setup_margin $trim_hold_margin $eco_trim_guard]
 }
 
 # Buffers without a load
@@ -295,17 +328,17 @@ proc eco_snapshot {} {
 }
 
 
-if {$slew_pins == 0 && $hold_wns >= 0 && $setup_wns >= 0 && [llength $trim_cells] == 0} {
+if {$slew_pins == 0 && $hold_wns >= $eco_hold_floor && $setup_wns >= 0 && [llength $trim_cells] == 0} {
     # The file is copied, not written from this session, because extraction
     # drops the router's patches from the wires in memory. Written after it,
     # the database lost every min-area patch, and sign-off's routing check
     # failed on thousands of markers.
-    utl::info FLW 81 "No repair is needed; the routed database is kept."
-    file copy -force $build/5_route.odb $build/5_eco.odb
-    # The copy keeps the routed database's date, older than the stage's
+    utl::info FLW 81 "No repair is needed in round $eco_round; the database $eco_in.odb is kept."
+    file copy -force $build/$eco_in.odb $build/$eco_out.odb
+    # The copy keeps the input database's date, older than the stage's
     # stamp, and make would run the stage again on every call.
-    file mtime $build/5_eco.odb [clock seconds]
-    set report_stage eco
+    file mtime $build/$eco_out.odb [clock seconds]
+    set report_stage $eco_tag
     source $flow_dir/lib/report.tcl
     return
 }
@@ -422,7 +455,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 82 "ECO: $changed cells new, moved or resized, [llength $trim_cells] delay cells taken out, $rerouted nets to route again."
 
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${eco_tag}_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Fill and detailed route
@@ -432,29 +465,30 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log \
+detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -output_maze $build/reports/${eco_tag}_maze.log \
     -drc_report_iter_step 1 -verbose 1
 
-set drc_file [open $build/reports/eco_drc.rpt]
+set drc_file [open $build/reports/${eco_tag}_drc.rpt]
 set drc_markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
-utl::info FLW 83 "ECO detailed route: $drc_markers violations."
+utl::info FLW 83 "ECO round $eco_round detailed route: $drc_markers violations."
 if {$drc_markers > 0} {
-    utl::error FLW 84 "The ECO's detailed route left $drc_markers violations."
+    utl::error FLW 84 "The ECO's detailed route in round $eco_round left $drc_markers violations."
 }
 
-write_db $build/5_eco.odb
+write_db $build/$eco_out.odb
 
 # The ECO's result on its own extraction, for the log only: the final stage
 # extracts again and reports, and sign-off judges. Extraction comes after the
 # database is written, since it drops the router's patches from memory.
-eco_extract $build/reports/eco_after.spef
+eco_extract $build/reports/${eco_tag}_after.spef
 lassign [eco_misses] slew_pins setup_wns hold_wns
-utl::info FLW 101 [format "After the ECO: %d slew pins over, setup %.1f ps, hold %.1f ps." \
-    $slew_pins $setup_wns $hold_wns]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_after_electrical.txt
-file delete $build/reports/eco_after.spef
+utl::info FLW 101 [format "After the ECO round %d: %d slew pins over, setup %.1f ps, hold %.1f ps." \
+    $eco_round $slew_pins $setup_wns $hold_wns]
+report_corners $build/reports/${eco_tag}_after_corners.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_tag}_after_electrical.txt
+file delete $build/reports/${eco_tag}_after.spef
 
 # As at the end of the route stage, nothing follows the detailed route in this
 # session, and the figures after the ECO come from the final stage.
-file delete $build/reports/eco_before.spef
+file delete $build/reports/${eco_tag}_before.spef

@@ -2,7 +2,7 @@
 # final.tcl : final database, netlist, parasitics and reports
 # ==============================================================================
 
-set session_db      $::env(FLOW_BUILD)/5_eco.odb
+set session_db      $::env(FLOW_BUILD)/5_hold.odb
 set session_corners {SS FF}
 source $::env(FLOW_DIR)/lib/session.tcl
 source $flow_dir/lib/checks.tcl

@@ -339,8 +339,11 @@ proc scan_chain_tail {out_port} {
 # the mean of the level's port registers. Where the group that ends the chain
 # is later than the median by more than the window, the group nearest the
 # median of the same clock edge moves to the end; where the group that starts
-# it is, the nearest other group of that edge moves to the front. Inside a
-# moved group the later clock still goes first.
+# it is, the nearest other group of that edge moves to the front. A walk down
+# the clock tree (scan_tree_group_order) starts a chain on its latest group
+# and ends it on its earliest, so with the walk a group that is earlier than
+# the median by more than the window moves too. Inside a moved group the
+# later clock still goes first.
 proc scan_end_groups {ordered groups pairs window chain} {
     set arrivals {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -413,7 +416,13 @@ proc scan_end_groups {ordered groups pairs window chain} {
     }
 
     set end_key $tail_key
-    if {$tail_key ne "" && $mean($tail_key) - $median > $window} {
+    # The walk down the tree ends a chain on its earliest group, so an early
+    # end counts only there.
+    set early [expr {[info exists ::scan_group_order] && $::scan_group_order in {tree tree_near}}]
+    proc scan_off_median {mean median window early} {
+        return [expr {$mean - $median > $window || ($early && $median - $mean > $window)}]
+    }
+    if {$tail_key ne "" && [scan_off_median $mean($tail_key) $median $window $early]} {
         set best_key [scan_nearest_group $groups [lindex $tail_key 0] {} $median mean]
         if {$best_key ne "" && $best_key ne $tail_key} {
             set moved [scan_group_order $groups $best_key $pairs]
@@ -423,7 +432,7 @@ proc scan_end_groups {ordered groups pairs window chain} {
                 $chain [lindex $best_key 1] $mean($best_key) [lindex $tail_key 1] $mean($tail_key) $median]
         }
     }
-    if {$head_key ne "" && $head_key ne $end_key && $mean($head_key) - $median > $window} {
+    if {$head_key ne "" && $head_key ne $end_key && [scan_off_median $mean($head_key) $median $window $early]} {
         set best_key [scan_nearest_group $groups [lindex $head_key 0] [list $end_key] $median mean]
         if {$best_key ne "" && $best_key ne $head_key} {
             set moved [scan_group_order $groups $best_key $pairs]
@@ -435,10 +444,164 @@ proc scan_end_groups {ordered groups pairs window chain} {
     return $ordered
 }
 
+# The clock net one level nearer the root: the net at the clock input of the
+# net's driver, through buffers, inverters and clock gates, or "" at a port,
+# a block pin or any other driver.
+proc scan_clock_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+        return ""
+    }
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+        set input [[$driver getInst] findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+        set input [[$driver getInst] findITerm A]
+    } else {
+        return ""
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    return [$input getNet]
+}
+
+# The groups of one edge in the order of a walk down the clock tree. Each
+# tree net's own flops and the subtrees below it are visited latest mean
+# arrival first, so that consecutive groups share their clock path as far
+# down the tree as the chain's groups allow. A hop between two groups then
+# differs in its clock path only below their last common net, whose delay
+# the timer counts once (clock reconvergence pessimism removal), and the
+# hop goes from a later subtree to an earlier one.
+proc scan_tree_group_order {groups edge} {
+    # Each group's path of nets from the root
+    set ::scan_walk_x [dict create]
+    set ::scan_walk_y [dict create]
+    set children [dict create]
+    set weight [dict create]
+    set sum [dict create]
+    set roots {}
+    dict for {key items} $groups {
+        if {[lindex $key 0] != $edge} continue
+        set net [[ord::get_db_block] findNet [lindex $key 1]]
+        set path [list [list group $key]]
+        set seen {}
+        while {$net ne "NULL" && $net ne ""} {
+            set name [$net getName]
+            if {$name in $seen} break
+            lappend seen $name
+            set path [linsert $path 0 [list net $name]]
+            set net [scan_clock_parent $net]
+        }
+        set group_sum 0.0
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach item $items {
+            set group_sum [expr {$group_sum + [lindex $item 0]}]
+            set x_sum [expr {$x_sum + [lindex $item 1]}]
+            set y_sum [expr {$y_sum + [lindex $item 2]}]
+        }
+        foreach node $path {
+            dict incr weight $node [llength $items]
+            dict set sum $node [expr {([dict exists $sum $node] ? [dict get $sum $node] : 0.0) + $group_sum}]
+            dict set ::scan_walk_x $node [expr {([dict exists $::scan_walk_x $node] ? [dict get $::scan_walk_x $node] : 0.0) + $x_sum}]
+            dict set ::scan_walk_y $node [expr {([dict exists $::scan_walk_y $node] ? [dict get $::scan_walk_y $node] : 0.0) + $y_sum}]
+        }
+        if {[lindex $path 0] ni $roots} {
+            lappend roots [lindex $path 0]
+        }
+        foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+            if {![dict exists $children $parent] || $child ni [dict get $children $parent]} {
+                dict lappend children $parent $child
+            }
+        }
+    }
+    # Depth-first, latest mean arrival first
+    proc scan_latest_first {nodes weight sum} {
+        set keyed {}
+        foreach node $nodes {
+            lappend keyed [list [expr {[dict get $sum $node] / [dict get $weight $node]}] $node]
+        }
+        return [lmap entry [lsort -real -decreasing -index 0 $keyed] {lindex $entry 1}]
+    }
+    # With scan_group_order tree_near, the subtrees below a net follow one
+    # another nearest first, from the place where the walk stands, so that a
+    # hop between siblings stays short; the first is the latest.
+    if {$::scan_group_order eq "tree_near"} {
+        set ::scan_walk_children $children
+        set ::scan_walk_weight $weight
+        set ::scan_walk_sum $sum
+        set ::scan_walk_order {}
+        set ::scan_walk_at {}
+        foreach root [scan_latest_first $roots $weight $sum] {
+            scan_walk_near $root [scan_latest_first [expr {[dict exists $children $root] ? [dict get $children $root] : {}}] $weight $sum]
+        }
+        return $::scan_walk_order
+    }
+    set order {}
+    set stack [lreverse [scan_latest_first $roots $weight $sum]]
+    while {[llength $stack] > 0} {
+        set node [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[lindex $node 0] eq "group"} {
+            lappend order [lindex $node 1]
+            continue
+        }
+        if {[dict exists $children $node]} {
+            lappend stack {*}[lreverse [scan_latest_first [dict get $children $node] $weight $sum]]
+        }
+    }
+    return $order
+}
+
+# The centre of a node of the walk, in database units
+proc scan_walk_centre {node} {
+    set count [dict get $::scan_walk_weight $node]
+    return [list [expr {[dict get $::scan_walk_x $node] / $count}] [expr {[dict get $::scan_walk_y $node] / $count}]]
+}
+
+# Visit a node of the walk: a group is appended, and a net's children follow
+# nearest first from where the walk stands. The children come latest first,
+# so that the first child of the walk is its latest.
+proc scan_walk_near {node latest_first} {
+    if {[lindex $node 0] eq "group"} {
+        lappend ::scan_walk_order [lindex $node 1]
+        set ::scan_walk_at [scan_walk_centre $node]
+        return
+    }
+    set left $latest_first
+    while {[llength $left] > 0} {
+        if {$::scan_walk_at eq ""} {
+            set next [lindex $left 0]
+        } else {
+            lassign $::scan_walk_at x y
+            set next {}
+            set best Inf
+            foreach child $left {
+                lassign [scan_walk_centre $child] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set next $child
+                }
+            }
+        }
+        set left [lsearch -all -inline -not -exact $left $next]
+        set below [expr {[dict exists $::scan_walk_children $next] ? [dict get $::scan_walk_children $next] : {}}]
+        scan_walk_near $next [scan_latest_first $below $::scan_walk_weight $::scan_walk_sum]
+    }
+}
+
 # Each chain keeps its flops, now grouped by the clock net at their CLK pins
-# and threaded through the groups in a serpentine. Inside a group the later
-# clock goes first, so a hop never captures later than it launched and needs
-# no hold buffer; only the hops between groups can.
+# and threaded through the groups in a serpentine, or, where the level sets
+# scan_group_order to tree, in the order of a walk down the clock tree
+# (scan_tree_group_order). Inside a group the later clock goes first, so a
+# hop never captures later than it launched and needs no hold buffer; only
+# the hops between groups can.
 proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -478,6 +641,19 @@ proc scan_restitch {chain_count scan_in scan_out sync_first_stages} {
         }
         set ordered {}
         foreach edge {0 1} {
+            if {[info exists ::scan_group_order] && $::scan_group_order in {tree tree_near}} {
+                foreach key [scan_tree_group_order $groups $edge] {
+                    foreach item [lsort -real -decreasing -index 0 [dict get $groups $key]] {
+                        set inst [lindex $item 3]
+                        if {[dict exists $pairs $inst]} {
+                            lappend ordered [dict get $pairs $inst]
+                        }
+                        lappend ordered $inst
+                    }
+                    incr group_hops
+                }
+                continue
+            }
             set centres {}
             dict for {key items} $groups {
                 if {[lindex $key 0] != $edge} continue

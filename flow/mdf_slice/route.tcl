@@ -23,6 +23,13 @@ set route_extra_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 set route_setup_margin 0
 set route_hold_margin  10
 
+# The ECO repairs hold to 5 ps on extracted parasitics, in both rounds, the
+# margin of the tree stage, because flat timing can read hold inside a
+# partition a few ps worse than the partition alone. In signoff-04 the routed
+# slice's extraction read its worst hold at 6.5 ps with no slew miss, so
+# both rounds keep the routed database.
+set eco_extracted_hold_margin 5.0
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------

@@ -38,6 +38,21 @@ set route_hold_margin  12
 # top from a block pin needs that much more setup slack than the top reads.
 set eco_trim_setup_margin $route_setup_margin
 
+# The ECO's first round repairs hold misses only, and its second round
+# repairs hold to 10 ps on the extracted parasitics of the first round's own
+# routing. The first round routes all of the top's nets again, 7,350 in
+# trial 14a, so hold repaired to a margin before that routing would be read
+# on wires that the round itself replaces. In signoff-04 the ECO repaired
+# hold to 22 ps (the route margin plus 10) in one round and put in 1,129
+# delay cells, while the routed database's own extraction read the worst
+# hold at 7.7 ps at FF, with 6 endpoints below 10 ps, 25 below 12 ps and
+# 1,204 below 22 ps. In trial 14a the first round left 6.9 ps and the second
+# put in 8 delay cells. The 10 ps cover the largest optimism of a partition
+# view on a hold group whose flat slack was under 50 ps, +8.4 ps on a station
+# group at FF in signoff-04, and the effect of the second round's routing.
+set eco_first_hold_margin     0.0
+set eco_extracted_hold_margin 10.0
+
 # The ECO stage repairs slew 25% inside the limit. After its repair at 10%,
 # the top's nets were all routed again, and three pins came out up to 11%
 # over the limit at SS (signoff-01).

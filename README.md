@@ -185,9 +185,12 @@ with their read-back and the project's own checks follow, and last the top's
 release run then reads. A
 stage is rebuilt when the content of its inputs changes, not their dates, and
 each level's stages are synthesis, floorplan, placement, tree, route, ECO,
-final and GDS (`make route-slice`, `make eco-top` and the like stop at one).
-The ECO stage extracts the routed database and repairs slew, hold and setup
-misses, and keeps the routed database when it finds none.
+hold, final and GDS (`make route-slice`, `make eco-top`, `make hold-top` and
+the like stop at one). The ECO stage extracts the routed database and
+repairs slew, hold and setup misses, and keeps the routed database when it
+finds none; the hold stage, the ECO's second round, extracts the ECO's own
+routing and repairs hold on it to the level's margin (specification,
+section 12).
 
 `make handoff` gathers the hand-off views of every level in
 `build/handoff/LEVEL` and reads each of them back (`make handoff-check`). The
