@@ -13,10 +13,13 @@ Release 1.3: make signoff attempts and their trials
 Release 1.3 changes the partitions' input edge, their views and the top's
 buffering of partition inputs, the hand-off SDC, the view comparison and the
 top's unloaded buffers, and then the top's scan chain ends and the ECO's
-estimate of the nets that it changes. Six ``make signoff THREADS=8
+estimate of the nets that it changes. Eight ``make signoff THREADS=8
 SIGNOFF_RECORD=--record`` runs were started in clean clones with ``build/``
 linked to an empty folder and an empty home folder. The first five were
-stopped, and the sixth, signoff-04, is the release run (section 8). The top
+stopped, the sixth, signoff-04, built the release and signed every level off
+but for the top's release run (section 7), the seventh was cut short by the
+kernel's out-of-memory killer, and the eighth, signoff-05, is the release run
+in one invocation (section 8). The top
 of the first run was carried on by hand in its own build folder as trials,
 and later trials built the top in folders of their own on run 1's
 partitions; they are listed after the runs.
@@ -39,7 +42,14 @@ Run        Commit   Outcome
                     that item would then have failed the top's run.
 5 (17:37)  d5d97d8  Stopped by hand in the partitions' step, when trial 13e
                     left one slew pin over with the ECO change of that commit.
-6 (18:31)  cb93962  The release run, signoff-04, section 7.
+6 (18:31)  cb93962  signoff-04, section 7: 8 steps passed, 1 failed (the top's
+                    release run, on its record check alone).
+7 (22:20)  595d6e0  The partitions' steps and sign-off runs passed; the top's
+                    route stage was killed by the kernel's out-of-memory
+                    killer at 00:18 (13.6 GiB resident), while release 1.4's
+                    trials ran beside it (``runs/release-14.rst``), and the
+                    invocation ended with 3 steps passed and 6 failed.
+8 (00:27)  595d6e0  The release run, signoff-05, section 8.
 =========  =======  ===========================================================
 
 The partitions were built alike in every run, and the trials use those of
@@ -449,10 +459,59 @@ and ``make gds-top THREADS=10`` with an empty home folder, printed no stage,
 ended with status 0 in 4.8 s, and left every database with its date, the
 partitions' kept ECO copies among them.
 
-8 Not run
+8 Release run signoff-05
+========================
+
+Run 8, signoff-05, is the release run of release 1.3 in one invocation: one
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` in a clean clone of commit
+595d6e0, with ``build/`` linked to an empty folder and an empty home folder,
+from 00:27 to 04:20. Commit 595d6e0 differs from cb93962 only in documents and
+in ``scripts/signoff_all.sh``, which starts the top's release run after the
+top's whole run. The final databases, netlists and DEF of every level and
+the partitions' views are equal by SHA-256 to those of signoff-04, but for
+the top's final database file, whose netlist, DEF and parasitics (less the
+SPEF's date line) are equal; the GDS files are equal record by record but for the dates in their library
+and structure headers (read by a scratch script that is not kept). The
+figures of every level are thus those of signoff-04 (section 7), and
+``runs/signoff.csv`` as the run renewed it is equal to the committed file.
+During the
+run, release 1.4's trials ran beside it at a lower scheduling priority, with
+the kernel told to kill them first on a shortage of memory. The step
+summary:
+
+.. code-block:: text
+
+   [signoff] 00:27:38 start partitions
+   [signoff] 01:16:10 PASS  partitions
+   [signoff] 01:16:10 start flow-top
+   [signoff] 01:16:10 start signoff-slice
+   [signoff] 01:16:10 start signoff-lookup
+   [signoff] 01:51:41 PASS  signoff-lookup
+   SIGNOFF PASS mdf_lookup: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mdf_lookup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   [signoff] 02:08:57 PASS  signoff-slice
+   SIGNOFF PASS mdf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mdf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   [signoff] 02:20:34 PASS  flow-top
+   [signoff] 02:20:34 start signoff-top
+   [signoff] 02:20:34 start handoff
+   [signoff] 02:20:34 start own-checks
+   [signoff] 02:46:07 PASS  own-checks
+   [signoff] 03:19:37 PASS  signoff-top
+   SIGNOFF PASS mdf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   [signoff] 03:19:37 PASS  handoff
+   [signoff] 03:19:37 start release-top
+   [signoff] 03:19:37 start checks-negative
+   [signoff] 04:20:23 PASS  release-top
+   SIGNOFF PASS mdf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   [signoff] 04:20:23 PASS  checks-negative
+   9 passed, 0 failed
+
+9 Not run
 =========
 
-The first five runs were stopped by hand, as section 1 lists. The trials ran
+The first five runs were stopped by hand, and the seventh was killed, as
+section 1 lists. The trials ran
 only the stages and checks that their rows name. In the release run,
 the top's release run failed on its record check alone, since it ended
 2 s before the whole run of the top renewed ``runs/signoff.csv`` (section 7).

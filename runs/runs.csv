@@ -61,3 +61,14 @@ trial-13f,mdf_top,6_final from the tree stage at 10 threads; sign-off timing PAS
 signoff-04,mdf_slice,6_final and GDS from a clean checkout (release 1.3; equal by SHA-256 to release13-run1); whole sign-off run PASS (27) and release PASS (28),11.8,0.0,6.5,0,0,3032.5,18746,70.4,cb93962
 signoff-04,mdf_lookup,6_final and GDS from a clean checkout (release 1.3; equal by SHA-256 to release13-run1); whole sign-off run PASS (27) and release PASS (28),122.5,0.0,6.7,0,0,1347.2,8856,71.7,cb93962
 signoff-04,mdf_top,6_final and GDS from a clean checkout (release 1.3); whole sign-off run PASS (29); release run in the invocation FAIL on record alone (cell area 1147.8 against 1032.9 before the record was renewed),29.8,0.0,17.0,0,0,1147.8,7681,60.2,cb93962
+signoff-05,mdf_slice,6_final and GDS from a clean checkout in one make signoff (release 1.3; netlist DEF and database equal to signoff-04); whole sign-off run PASS (27) and release PASS (28),11.8,0.0,6.5,0,0,3032.5,18746,70.4,595d6e0
+signoff-05,mdf_lookup,6_final and GDS from a clean checkout in one make signoff (release 1.3; netlist DEF and database equal to signoff-04); whole sign-off run PASS (27) and release PASS (28),122.5,0.0,6.7,0,0,1347.2,8856,71.7,595d6e0
+signoff-05,mdf_top,6_final and GDS from a clean checkout in one make signoff (release 1.3; netlist DEF and parasitics equal to signoff-04); whole sign-off run PASS (29) and release PASS (30),29.8,0.0,17.0,0,0,1147.8,7681,60.2,595d6e0
+trial-14a,mdf_top,6_final by hand from signoff-04's route stage with the two ECO rounds (round 2 to 10 ps on round 1's own extraction); 571 hold delay cells (1692 in signoff-04); flat timing view comparison and port budget pass; sign-off 26 checks passed and none failed with DRC and record still running when recorded,27.2,0.0,10.0,,0,1075.8,6620,,748ca28
+trial-14b,mdf_slice,4_cts by hand with the scan chains threaded down the clock tree; 382 hold delay cells at the tree stage (958 in signoff-04),3.2,0.0,5.1,,,2962.3,17789,58.6,748ca28
+trial-14c,mdf_lookup,4_cts by hand with the scan chains threaded down the clock tree; 599 hold delay cells at the tree stage (743 in signoff-04),130.4,0.0,5.7,,,1331.6,8642,61.2,748ca28
+trial-14d,mdf_slice,6_final by hand with the scan chains threaded down the clock tree; 537 hold delay cells (1334); sign-off 27 passed and record FAIL (wire length); power 17.826 mW against 17.784,13.8,0.0,5.5,0,0,2975.4,17955,58.9,748ca28
+trial-14e,mdf_top,4_cts by hand with the scan chains threaded down the clock tree on signoff-04's partitions; 491 hold delay cells at the tree stage (525),4.3,0.0,15.0,,,941.3,5832,3.1,748ca28
+trial-14f,mdf_lookup,6_final by hand with the scan chains threaded down the clock tree; 662 hold delay cells (813); sign-off 27 passed and record FAIL (setup and wire length); power 28.916 mW against 28.903,80.8,0.0,7.5,0,0,1336.2,8705,61.4,748ca28
+trial-14g,mdf_top,stopped by hand in the route stage (top on the walked partitions with 0 ps tree and route hold margins); 373 hold delay cells at the tree stage,2.9,0.0,1.5,,,928.1,5703,3.0,748ca28
+trial-14h,mdf_slice,4_cts by hand with the nearest-first walk down the clock tree; 452 hold delay cells at the tree stage,3.2,0.0,5.0,,,2967.5,17860,58.7,748ca28

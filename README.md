@@ -11,8 +11,9 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level of run signoff-04 (release 1.3,
-`runs/release-13.rst`), drawn by the flow's GDS stage: the lookup at half
+The picture shows the routed top level of release 1.3 (runs signoff-04 and
+signoff-05, whose layouts are equal, `runs/release-13.rst`), drawn by the
+flow's GDS stage: the lookup at half
 height beside the west strip, the four slices in two columns on either side
 of the spine, and the spine from the lookup's east edge to the east edge of
 the die. SRAMs are drawn by kind, the cells as a density tint, and the labels
@@ -21,25 +22,27 @@ are in capitals because the drawing font has no others. The outline is
 
 ## Release 1.3
 
-Release 1.3 is the layout built from commit cb93962, whose RTL, constraints
-and flow its figures come from. The commits after it change only documents,
-run records, the order of the steps in `make signoff` (see State) and the
-sign-off record. The figures are those of run signoff-04, one
+Release 1.3 is the layout built from commit 595d6e0, whose RTL, constraints
+and flow its figures come from; it differs from commit cb93962, which built
+run signoff-04, only in documents and in the order of the steps of
+`make signoff`. The release run is signoff-05, one
 `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh clone with
-`build/` linked to an empty folder and an empty home folder, started at
-18:31 and ended at 21:41 (run 6 in `runs/release-13.rst`). The partitions'
-final databases and views are equal by SHA-256 to those of run 1 of the same
-record. The step summary of that invocation reads 8 passed, 1 failed:
+`build/` linked to an empty folder and an empty home folder, from 00:27 to
+04:20 (run 8 in `runs/release-13.rst`). Its step summary reads 9 passed,
+0 failed:
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | `mdf_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `mdf_top` | SIGNOFF PASS, 29 checks | SIGNOFF FAIL in the invocation on `record` alone; SIGNOFF PASS, 30 checks, run again in the same build |
+| `mdf_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 The `--release` runs were made in the same invocation, each with its own
-`--out` under `build/signoff/release`; the top's was then made again, as
-State gives. The pending list is empty.
+`--out` under `build/signoff/release`. The final netlists, DEF and
+parasitics of every level and the partitions' databases and views are equal
+to those of signoff-04, so the figures below, which name signoff-04, are
+those of signoff-05 too. The pending list is empty. Main has moved on since
+to release 1.4's flow (State).
 
 Release 1.3 changes, against release 1.2:
 
@@ -70,14 +73,15 @@ record is `runs/signoff-03.rst`.
 
 ## Targets and results
 
-Each figure below is from run signoff-04 unless the row names another run.
+Each figure below is from run signoff-04, whose layout signoff-05 repeats,
+unless the row names another run.
 Runs are listed in `runs/runs.csv` and recorded in `runs/`, and the sign-off
 figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off, whole run | SIGNOFF PASS | slice PASS (27), lookup PASS (27), top PASS (29) |
-| Sign-off, release run | SIGNOFF PASS | slice PASS (28), lookup PASS (28), top FAIL on `record` alone in the invocation, PASS (30) run again in the same build |
+| Sign-off, release run | SIGNOFF PASS | slice PASS (28), lookup PASS (28), top PASS (30), in one invocation (signoff-05) |
 | Setup, every mode and corner, extracted | no violation | slice +11.8 ps, lookup +122.5 ps, top +29.8 ps (sign-off) |
 | Hold, every mode and corner | no violation | slice +6.5 ps, lookup +6.7 ps, top +17.0 ps (sign-off) |
 | Flat timing over both levels, func and shift, SS and FF | no violation | passes; func SS setup top +23.8 ps, slices +63.5 ps, lookup +122.5 ps; worst hold slices +6.5 ps, lookup +8.7 ps, top +15.1 ps at FF (`runs/flat-04.rst`) |
@@ -116,7 +120,9 @@ buffers, and the top's nets across the lookup get chains of buffers along the
 same detour. The response collector's read gates enabled from a slice have
 one more clock delay buffer, and the top's flow bounds the data path into
 each partition's reset to its budget, so the top keeps to every port budget.
-Its grid and bump model meet 2%. An ECO stage repairs the routed databases.
+Its grid and bump model meet 2%. Two ECO rounds repair the routed
+databases, the second on the first round's own extraction (since commit
+748ca28).
 
 Still open:
 
@@ -126,24 +132,30 @@ Still open:
   release 1.2): the top's registers now span 350.4 to 447.1 ps in flat
   timing. The view comparison's largest difference is 29.2 ps against its
   bound of 30 ps. Both are inside their limits with little room.
-- In signoff-04 the top's and the release runs of the top were started side
-  by side, while the release run's record check reads `runs/signoff.csv`,
-  which the whole run renews at its end. The top's release run ended 2 s before the whole run
-  renewed the file, and failed on its record check alone (cell area
-  1,147.8 um2 against the 1,032.9 recorded in release 1.2), so the
-  invocation counts 8 steps passed and 1 failed. Run again alone in the same build from 21:32 to 22:11,
-  once the record was renewed, the top's release run gave SIGNOFF PASS with
-  30 checks, its record check 17 of 17. `scripts/signoff_all.sh` now
-  starts the top's release run after its whole run, as for the partitions;
-  no `make signoff` has run with that order yet.
 - A second `make` of the flow targets in the same build rebuilt nothing
   (`make gds-slice gds-lookup synth-top` and `make gds-top`, the flow steps of `make signoff`, printed no stage and ended in 4.8 s); a second whole `make signoff`, which runs every sign-off run and
   check again, was not made.
-- The top has 1,692 hold delay cells, the lookup 813 and each slice 1,334,
-  7,841 over the design (`make check-hold-cells` on signoff-04, in
-  `runs/release-13.rst`); release 1.4 works on them.
+- Release 1.4, which recovers the area and power that hold repair spends,
+  is not released. In release 1.3 the top has 1,692 hold delay cells, the
+  lookup 813 and each slice 1,334, 7,841 over the design, and release 1.2
+  has 1,660 at the top and 7,538 over the design (`make check-hold-cells`,
+  `runs/release-14.rst`). Main's flow repairs hold in a second ECO round on
+  the first round's own extraction, to 10 ps at the top, where one round at
+  22 ps had put 1,129 cells in. Trial 14a, those rounds on release 1.3's
+  routed top and partitions, gave 571 hold delay cells at the top and 6,720
+  over the design, with flat timing, the view comparison and the port
+  budget passing; its top's `signoff run` had passed 26 checks and failed none
+  when this was written, with DRC, `levels`, `goals` and `record` still
+  running (the record must fail, since the layout changed). No `make signoff` of release
+  1.4 has run, so none of its targets is met yet, the power of every level
+  at TT from the release run among them.
+- A walk down the clock tree as the scan chains' order took the slice from
+  1,334 hold delay cells to 537 (trial 14d), but raised the slice's power at
+  TT from 17.784 to 17.826 mW and the lookup's from 28.903 to 28.916 mW, so
+  no level uses it; the partitions' scan hops and the slice's station
+  inputs keep their cells.
 - The ECO's step that takes out unneeded hold delay cells found none in
-  signoff-04 either, so it has not yet removed a cell in a flow run.
+  signoff-04 or in trial 14a, so it has not yet removed a cell in a flow run.
 - The testbench's known weaknesses are in `doc/verification.rst`.
 
 ## Layout of the repository
