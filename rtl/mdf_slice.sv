@@ -216,21 +216,25 @@ module mdf_slice
 `ifndef SYNTHESIS
   // Flops start at random values in simulation, so the checks wait for a
   // reset that lasts two cycles. A reset register that merely starts at 1
-  // holds for one cycle only.
+  // holds for one cycle only. Scan shift loads every register with chain
+  // data and leaves the inputs free, so the checks are off while scan_en is
+  // high and stay off until the next such reset with scan_en low.
   logic reset_seen   = 1'b0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_seen <= reset;
-    if (reset & reset_seen)
+    reset_seen <= reset & ~scan_en;
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (reset & reset_seen)
       checks_armed <= 1'b1;
   end
 
   // The raw reset also disables the check, because the local reset register
   // holds no meaning before the first edge of rst_n reaches it.
-  slice_id_constant : assert property (@(posedge clk) disable iff (reset | ~rst_n | ~checks_armed) slice_id == slice_id_q);
+  slice_id_constant : assert property (@(posedge clk) disable iff (scan_en | reset | ~rst_n | ~checks_armed) slice_id == slice_id_q);
 
-  no_slot_during_clear : assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~slot_valid_q | init_done);
+  no_slot_during_clear : assert property (@(posedge clk) disable iff (scan_en | reset | ~checks_armed) ~slot_valid_q | init_done);
 `endif
 
 endmodule

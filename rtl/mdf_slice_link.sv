@@ -62,17 +62,21 @@ module mdf_slice_link (
 `ifndef SYNTHESIS
   // Flops start at random values in simulation, so the checks wait for a
   // reset that lasts two cycles. A reset register that merely starts at 1
-  // holds for one cycle only.
+  // holds for one cycle only. Scan shift loads every register with chain
+  // data and leaves the inputs free, so the checks are off while scan_en is
+  // high and stay off until the next such reset with scan_en low.
   logic reset_seen   = 1'b0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_seen <= reset;
-    if (reset & reset_seen)
+    reset_seen <= reset & ~scan_en;
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (reset & reset_seen)
       checks_armed <= 1'b1;
   end
 
-  credit_no_overflow : assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~counted | send | (credits != '1));
+  credit_no_overflow : assert property (@(posedge clk) disable iff (scan_en | reset | ~checks_armed) ~counted | send | (credits != '1));
 `endif
 
 endmodule

@@ -72,6 +72,7 @@ module mdf_top
   mdf_top_intake u_intake (
     .clk           (clk),
     .rst_n         (local_rst_n),
+    .stage_rst_n   (partition_rst_n),
     .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
@@ -101,6 +102,7 @@ module mdf_top
   mdf_top_response u_response (
     .clk           (clk),
     .rst_n         (local_rst_n),
+    .stage_rst_n   (partition_rst_n),
     .scan_en       (scan_en),
     .collect_valid (collect_valid),
     .collect_data  (collect_data),

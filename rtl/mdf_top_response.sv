@@ -8,6 +8,7 @@ module mdf_top_response
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  stage_rst_n,
   input  logic                  scan_en,
   input  logic                  collect_valid,
   input  logic [DATA_WIDTH-1:0] collect_data,
@@ -26,11 +27,14 @@ module mdf_top_response
   assign response_load = collect_valid | answer_valid;
   assign response_done = resp_valid & resp_ready;
 
+  // resp_valid also closes on the distribution-stage reset, which falls one
+  // edge before rst_n here, so that no response is offered in a cycle in
+  // which this buffer's reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
     end else begin
-      resp_valid <= response_load | (resp_valid & ~resp_ready);
+      resp_valid <= (response_load | (resp_valid & ~resp_ready)) & stage_rst_n;
     end
   end
 
