@@ -149,11 +149,15 @@ without a hold check.
 
 A reset clears the whole block and its tables. Within the time that
 BonettePass-MDF interface, section 7, gives, ``desc_ready``, ``resp_valid``,
-``copy_valid`` and ``copy_link_up`` go low and ``copy_credit`` is ignored. A
-descriptor or read in flight is lost, and no response is returned for it.
-Copies sent before ``copy_link_up`` falls were sent against granted credits and
-are complete, but the remaining copies of a partly replicated descriptor are
-not sent. The parser and the queue manager need not be reset with the block.
+``copy_valid`` and ``copy_link_up`` go low and ``copy_credit`` is ignored. The
+descriptor port can still accept a packet, and the response port can still
+deliver a response, at the first 4 rising edges that sample ``rst_n`` low, or 5
+if the synchronizer resolves late. A response delivered then is valid. Every
+other read, and every descriptor accepted after the fall or in flight at it, is
+lost without a response. Copies sent before ``copy_link_up`` falls were sent
+against granted credits and are complete, but the remaining copies of a partly
+replicated descriptor are not sent. The parser and the queue manager need not
+be reset with the block.
 
 After the release the partitions clear their SRAMs. The first descriptor is
 accepted, and every ``copy_link_up`` is high, within the time that the same

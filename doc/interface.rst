@@ -139,7 +139,12 @@ a descriptor leave before any copy of a later descriptor on the same link.
 
 ``resp_data`` carries the 64-bit read data, with fields narrower than 64 bits
 in the low bits and the unused high bits zero. Reads are answered in the order
-in which they were accepted.
+in which they were accepted. ``resp_valid`` rises at most 15 cycles after a
+read issues, so at most 16 cycles after its acceptance when no packet is ahead
+of it in the intake and no other read is outstanding. A read that waits issues
+as section 8.1 gives. On an idle block with ``resp_ready`` high, a read of
+target 5, 6 or 7 is answered after 2 cycles, a lookup table after 6 to 11 and
+a slice table after 16.
 
 3.5 Copy descriptor
 -------------------
@@ -192,10 +197,10 @@ RBridges ``{w1, 0, row}`` and ``{w1, 1, row}`` share one row, the first in the
 low half. A write with address bit 8 low stores its data in a staging register
 and leaves the table unchanged. A write with address bit 8 high writes the
 whole row addressed by bits 9 and 7..0, with its own data as the high half and
-the staging register as the low half. Software must therefore write the low
-record of a pair before the high one. A read returns the addressed record from
-the table, never the staging register. One staging register serves every
-adjacency row.
+the staging register as the low half, and leaves the staging register
+unchanged. Software must therefore write the low record of a pair before the
+high one. A read returns the addressed record from the table, never the staging
+register. One staging register serves every adjacency row.
 
 A drop counter counts the descriptors dropped for its reason (section 5.2), and
 saturates at its maximum value. A write to a drop counter sets it to zero
@@ -222,7 +227,8 @@ The pruning row of domain d holds the 16-bit port mask of tree t in bits
 holds trees 0 to 3 and half 1 holds trees 4 to 7. As for the adjacency table,
 a write to half 0 goes into a staging register of the slice, and a write to
 half 1 writes the domain's whole row from its own data and the staging
-register. A read returns the addressed half from the table.
+register, and leaves the staging register unchanged. A read returns the
+addressed half from the table.
 
 A copy counter counts every copy that leaves on its port, wraps at 2^32, and is
 set to zero by any write.
@@ -237,8 +243,11 @@ nothing.
 Code   Table                     Address     Data
 =====  ========================  ==========  ===========================================================
 0      Status                    none        0 lookup ``init_done``, 4:1 slice 3..0 ``init_done``
-1      Issue credits             1:0 slice   4:0 issue credit counter of the slice
+1      Issue credits             1:0 slice   4:0 issue credit counter of the slice (note below)
 =====  ========================  ==========  ===========================================================
+
+A read of the issue credits returns the counter's value in the cycle in which
+the read issues.
 
 5 Forwarding
 ============
@@ -329,7 +338,11 @@ high. It then grants each free buffer entry with one credit pulse. The slice
 also ignores a credit pulse in the cycle in which ``copy_link_up`` rises and
 in every cycle before, so a credit for an entry that was freed before the rise
 is never counted twice. When ``copy_link_up`` falls, every credit that the
-queue manager had granted is void.
+queue manager had granted is void. ``copy_valid[k]`` is high only while
+``copy_link_up[k]`` is high.
+
+A copy that waits only for a link credit leaves in cycle p+3 after a credit
+pulse in cycle p.
 
 7 Reset
 =======
@@ -341,10 +354,13 @@ block is reset within 6 cycles of the fall of ``rst_n`` and stays in reset
 until 6 cycles after its rise at the latest.
 
 During reset, ``desc_ready``, ``resp_valid``, ``copy_valid`` and
-``copy_link_up`` are low and ``copy_credit`` is ignored. A descriptor or read
-that was in flight when ``rst_n`` fell is lost, and no response is returned for
-it. Copies that left before reset reached the slice stand, and the remaining
-copies of that descriptor are not sent.
+``copy_link_up`` are low and ``copy_credit`` is ignored. The descriptor port can
+still accept a packet, and the response port can still deliver a response, at
+the first 4 rising edges of ``clk`` that sample ``rst_n`` low (5 if the
+synchronizer resolves late). A response delivered then is valid. Every other
+read, and every descriptor accepted after the fall or in flight at it, is lost
+without a response. Copies that left before reset reached the slice stand, and
+the remaining copies of that descriptor are not sent.
 
 After reset every partition clears its SRAM tables, all rows in parallel over
 256 cycles. ``desc_ready`` stays low until every partition has finished. The
@@ -362,13 +378,17 @@ write takes effect for every descriptor and configuration packet accepted after
 it, and for none accepted before it. A read returns the value of the last write
 to that location accepted before the read.
 
-At most one read is outstanding, from its issue until its response transfer.
-A read accepted while another read is outstanding waits in the issue gate.
-Forwarding descriptors accepted after a waiting read are issued before it.
-While a read waits, the next configuration packet, read or write, and every
-descriptor accepted after it wait until the waiting read has issued, and
-``desc_ready`` can be low in that time. A write is therefore never passed by
-a later descriptor, and a waiting read is the only packet that can be passed.
+At most one read is outstanding, from its issue until its response transfer. A
+read accepted while another read is outstanding waits in the issue gate.
+Forwarding descriptors accepted after a waiting read can issue while it waits.
+It issues in the cycle after the response of the read ahead of it is taken,
+ahead of any descriptor not yet issued. A read of a drop counter counts the
+drops of every descriptor issued before it, including those that passed it
+while it waited. While a read waits, the next configuration packet, read or
+write, and every descriptor accepted after it wait until the waiting read has
+issued, and ``desc_ready`` can be low in that time. A write is therefore never
+passed by a later descriptor, and a waiting read is the only packet that can be
+passed.
 
 8.2 Exceptions after the copy queue
 -----------------------------------
@@ -378,7 +398,8 @@ forwarding differs from section 8.1.
 
 - A copy of a descriptor that was accepted before a write to its port's source
   MAC or VLAN can carry either the old or the new value. Every copy of a
-  descriptor accepted after the write carries the new value.
+  descriptor accepted after the write carries the new value. Once a copy on a
+  port carries the new value, every later copy on that port carries it.
 - A copy counter counts copies in the order in which they leave. A read or a
   write of the counter is ordered only against copies that have already left
   when the access reaches the slice, so copies that were queued before a clear
