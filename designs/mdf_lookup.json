@@ -56,8 +56,8 @@
       "+test=workload",
       "+test=latency",
       "+test=config_order",
-      "+test=reset",
-      "+test=link_credits",
+      "+test=reset +then=reset_window",
+      "+test=link_credits +then=scan_noise",
       "+test=backpressure +seed=5",
       "+test=drops",
       "+test=tables",

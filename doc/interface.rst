@@ -54,7 +54,8 @@ Port                  Dir    Width       Function
 Scan chains are numbered as follows. Bits 7..0 of ``scan_in`` and
 ``scan_out`` are the top level's own chains, bits 15..8 are the lookup
 partition's, and bits 8k+23..8k+16 are slice k's. ``scan_en`` must be low in
-functional operation.
+functional operation, and a reset of at least the length of section 7 must
+follow a scan shift before it.
 
 2.2 Handshakes
 --------------

@@ -36,8 +36,10 @@ draw their mutants inside ``dut.u_lookup`` and ``dut.u_slice0``.
 
 The runs are listed below under their plusargs in ``design.json``. Each run
 starts with a reset from power-up and offers its first packet in the first
-cycle in which ``desc_ready`` is high. The watchdog ends a run after 60,000
-cycles, or 100,000 in ``+test=counters``.
+cycle in which ``desc_ready`` is high. Sign-off takes at most twelve runs, so
+two runs go on with a second test (``+then``) after a minimum reset in the same
+simulation. That test's cycles are counted from the reset. The watchdog ends a
+run after 60,000 cycles, or 100,000 in ``+test=counters``.
 
 ==============================  =======  ===================================================================
 Run                             Cycles   Checks
@@ -57,9 +59,23 @@ Run                             Cycles   Checks
                                          edge rows of every table, a second reset 100 cycles into the
                                          table clear, adjacency records gone after reset, and reset at
                                          every offset of a burst of configuration packets.
+``+then=reset_window``          3,711    Ten resets with ``rst_n`` falling at 10, 35, 60 or 90% of a
+                                         cycle while a descriptor is offered in every cycle. E1 is the
+                                         first rising edge that samples ``rst_n`` low, and neither
+                                         west-edge port may complete a transfer from E5 until
+                                         ``desc_ready`` rises after the reset. A read of a slice, the
+                                         lookup or the top is timed so that its response is due at E2
+                                         to E6. Resets of 8 to 40 cycles, each followed by checked
+                                         traffic.
 ``+test=link_credits``          3,505    Small queue-manager buffers, reset with a full buffer, voided
                                          credits, and a credit pulse one cycle before, at and after the
                                          rise of ``copy_link_up``.
+``+then=scan_noise``            3,051    Checked traffic, then 400 cycles with ``scan_en`` high and
+                                         random ``desc_valid``, ``desc_data``, ``resp_ready``,
+                                         ``copy_credit`` and ``scan_in``, which give each link about 200
+                                         credit pulses and no copy. A minimum reset follows, then every
+                                         table reads zero and traffic is checked again. The bench
+                                         leaves the slice's assertions on.
 ``+test=backpressure +seed=5``  17,453   1,500 random descriptors and packets, links stopped at random and
                                          ``resp_ready`` low 70% of the time.
 ``+test=drops``                 1,060    Every drop reason, the priority of the first reason, drop
@@ -97,7 +113,8 @@ The checks added for the mutant survivors are described below.
   descriptors is offered, and ``rst_n`` falls from 6 cycles before the first
   offer to 30 cycles after it, so that every packet meets the reset at every
   stage from the intake to the response port. Packets accepted after the fall
-  are lost. The first packet after the reset writes half 1 of a pruning row,
+  are lost, and a response delivered at the first 4 edges that sample
+  ``rst_n`` low is checked when the scoreboard expects one. The first packet after the reset writes half 1 of a pruning row,
   and the reads after it show the staging registers, rows 0 and the drop
   counters as reset left them.
 - Back-to-back accesses. With no read outstanding, a write and a read of one
@@ -137,9 +154,9 @@ with the runs above are listed below.
 ==============  ===============  ===============  ===========  ==========
 Level           All mutants      Control mutants  Lines        Branches
 ==============  ===============  ===============  ===========  ==========
-``mdf_top``     30 of 30         17 of 20         511 of 511   168 of 168
+``mdf_top``     30 of 30         17 of 20         535 of 535   177 of 177
 ``mdf_lookup``  27 of 30         19 of 20         245 of 245   78 of 78
-``mdf_slice``   30 of 30         20 of 20         189 of 189   66 of 66
+``mdf_slice``   30 of 30         20 of 20         213 of 213   75 of 75
 ==============  ===============  ===============  ===========  ==========
 
 The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
@@ -222,8 +239,8 @@ The bench leaves the gaps below.
 - After a reset only the edge rows of each macro are read back. The other rows
   are covered by forwarding only where the traffic uses them.
 - Packets offered while the reset reaches the intake are aimed at those cycles
-  only in the reset sweep. Elsewhere the bench holds the parser off for the
-  first 7 cycles of a reset.
+  only in the reset sweep and in ``+then=reset_window``. Elsewhere the bench
+  holds the parser off for the first 7 cycles of a reset.
 - Reads of the issue credit counters are exact only when no traffic is in
   flight, and copy counter reads allow 24 cycles for a packet to reach a slice.
   An error that stays inside those ranges is not seen.
@@ -231,7 +248,9 @@ The bench leaves the gaps below.
   checked only against the limits of the specification (first ready within
   300 cycles of the rise of ``rst_n``, forwarding not held by a waiting read),
   not cycle by cycle.
-- ``scan_en`` is held low, so scan is left to the scan shift simulation.
+- ``scan_en`` is raised only in ``+then=scan_noise``. The RTL holds no scan
+  chains, so in RTL simulation it only opens the clock gates, and shifting
+  through the chains is left to the scan shift simulation.
 - Each random run has one fixed seed, so a run explores the same traffic every
   time.
 - The slice's assertions are armed at the first reset, so they check nothing

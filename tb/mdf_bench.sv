@@ -27,6 +27,8 @@ package mdf_bench_pkg;
     bit [255:0]   desc_data;
     bit           resp_ready;
     bit [3:0]     copy_credit;
+    bit           scan_en;
+    bit [47:0]    scan_in;
 
     // ------------------------------------------------------------------------
     // Bench state
@@ -71,6 +73,14 @@ package mdf_bench_pkg;
     longint        first_accept_cycle;
     bit            link_was_up      [SLICES];
     longint        link_rise_cycle  [SLICES];
+    real           reset_phase;
+    longint        low_edge_cycle;
+    bit            rst_n_sampled;
+
+    // Scan shift
+    bit            ports_ignored;
+    int            shift_pulses     [SLICES];
+    int            shift_copies     [SLICES];
 
     // Descriptor driver
     bit [255:0]    send_queue [$];
@@ -128,6 +138,8 @@ package mdf_bench_pkg;
         flushed     = 1'b1;
         monitor_on  = 1'b1;
         block_quiet = 1'b1;
+        if (ports_ignored && !scan_en)
+          restart_ports();
       end
       if (!in_reset && block_quiet && cycle >= rise_cycle + CLEAR_CYCLES)
         block_quiet = 1'b0;
@@ -151,7 +163,7 @@ package mdf_bench_pkg;
         if (resp_valid || copy_valid != 4'b0)
           fail("output valid before the first descriptor after reset");
       end
-      if (!monitor_on)
+      if (!monitor_on || ports_ignored)
         return;
       for (int k = 0; k < SLICES; k++) begin
         if (copy_link_up[k] && !link_was_up[k])
@@ -162,6 +174,23 @@ package mdf_bench_pkg;
           fail($sformatf("copy_link_up[%0d] still low 300 cycles after the rise of rst_n", k));
         link_was_up[k] = copy_link_up[k];
       end
+    endfunction
+
+    // E1 is the first rising edge that samples rst_n low, and the intake's
+    // and the response buffer's reset takes effect at E5. From E5 until the
+    // block reopens after the rise, neither port may complete a transfer.
+    function int reset_edge();
+      return int'(cycle - low_edge_cycle) + 1;
+    endfunction
+
+    function bit ports_closed();
+      return (in_reset || awaiting_ready) && reset_edge() >= 5;
+    endfunction
+
+    function void sample_reset(bit level);
+      if (rst_n_sampled && !level && cycle != low_edge_cycle)
+        fail($sformatf("rst_n first sampled low in cycle %0d, expected %0d", cycle, low_edge_cycle));
+      rst_n_sampled = level;
     endfunction
 
     function void drive_response();
@@ -193,9 +222,18 @@ package mdf_bench_pkg;
       response_waiting      = resp_valid && !level;
       response_waiting_data = resp_data;
 
+      // A response taken at E1 to E4 can answer a read that was taken after
+      // the fall and never reached the scoreboard, so it goes unchecked.
       if (resp_valid && level) begin
-        board.observe_response(resp_data, cycle);
-        last_response = resp_data;
+        if (ports_closed()) begin
+          fail($sformatf("resp_valid and resp_ready sampled high at edge E%0d of the reset",
+                         reset_edge()));
+        end else if (in_reset && reset_edge() >= 1 && board.pending_reads() == 0) begin
+          note($sformatf("response %h at edge E%0d of the reset not checked", resp_data, reset_edge()));
+        end else begin
+          board.observe_response(resp_data, cycle);
+          last_response = resp_data;
+        end
       end
     endfunction
 
@@ -226,6 +264,8 @@ package mdf_bench_pkg;
       desc_valid = offer;
       desc_data  = driving_packet;
       if (offer && desc_ready) begin
+        if (ports_closed())
+          fail($sformatf("desc_valid and desc_ready sampled high at edge E%0d of the reset", reset_edge()));
         accepted++;
         if (!in_reset) begin
           if (accepted_since_reset == 0)
@@ -240,9 +280,38 @@ package mdf_bench_pkg;
     // desc_ready seen again just before the rising edge, after the bench
     // changed desc_valid, must not have moved with it.
     function void check_ready_stable(bit ready_at_edge);
-      if (monitor_on && ready_at_edge != desc_ready)
+      if (monitor_on && !ports_ignored && ready_at_edge != desc_ready)
         fail($sformatf("desc_ready changed from %0d to %0d after desc_valid changed", desc_ready,
                        ready_at_edge));
+    endfunction
+
+    // Random inputs while scan_en is high, idle ones after it until the reset
+    function void drive_noise();
+      desc_valid = scan_en && $urandom_range(1);
+      resp_ready = scan_en && $urandom_range(1);
+      desc_data  = '0;
+      scan_in    = '0;
+      for (int i = 0; i < 8 && scan_en; i++)
+        desc_data[32 * i +: 32] = $urandom();
+      for (int i = 0; i < 3 && scan_en; i++)
+        scan_in[16 * i +: 16] = 16'($urandom());
+      for (int k = 0; k < SLICES; k++) begin
+        copy_credit[k] = scan_en && $urandom_range(1);
+        if (scan_en) begin
+          shift_pulses[k] += copy_credit[k];
+          shift_copies[k] += copy_valid[k];
+        end
+      end
+    endfunction
+
+    // The port models start again from the flush of the reset after a shift.
+    function void restart_ports();
+      ports_ignored    = 1'b0;
+      response_waiting = 1'b0;
+      for (int k = 0; k < SLICES; k++) begin
+        link_manager[k].restart();
+        link_was_up[k] = copy_link_up[k];
+      end
     endfunction
 
     // One cycle, seen at the falling clock edge: outputs sampled by the
@@ -252,9 +321,13 @@ package mdf_bench_pkg;
       board.cycle = cycle;
       apply_reset_request();
       check_reset_rules();
-      drive_links();
-      drive_response();
-      drive_descriptor();
+      if (ports_ignored) begin
+        drive_noise();
+      end else begin
+        drive_links();
+        drive_response();
+        drive_descriptor();
+      end
       if (cycle > cycle_limit) begin
         fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
         board.report_missing();
@@ -302,7 +375,7 @@ package mdf_bench_pkg;
         link_manager[k].noise_percent = percent;
     endtask
 
-    // Drain everything and end with the verdict
+    // Drain everything and print the totals
     task finish_run();
       response_mode = RESPONSE_ALWAYS;
       gap_percent   = 0;
@@ -313,7 +386,6 @@ package mdf_bench_pkg;
       $display("descriptors %0d, responses %0d, drops %0d %0d %0d %0d %0d %0d, cycles %0d",
                board.descriptors, board.responses_seen, board.drops[0], board.drops[1],
                board.drops[2], board.drops[3], board.drops[4], board.drops[5], cycle);
-      end_run();
     endtask
 
     // ------------------------------------------------------------------------
@@ -343,6 +415,7 @@ package mdf_bench_pkg;
         flushed              = 1'b0;
         awaiting_ready       = 1'b1;
         fall_cycle           = cycle;
+        low_edge_cycle       = (reset_phase < 0.5) ? cycle + 1 : cycle;
         accepted_since_reset = 0;
       end else begin
         in_reset   = 1'b0;
@@ -2555,6 +2628,193 @@ package mdf_bench_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run: reset window of the descriptor and response ports
+    // ------------------------------------------------------------------------
+
+    // Tree 0 for every ingress frame, and one port of each slice in the group
+    task build_window_world();
+      clear_world();
+      domain_list.push_back($urandom_range(511));
+      group_list.push_back($urandom_range(1023));
+      write_root(0, 1'b1, 16'($urandom_range(65535, 1)));
+      default_hop_world = 6'($urandom_range(63, 1));
+      write_config(TARGET_LOOKUP, LOOKUP_DEFAULT_HOP, 12'd0, 64'(default_hop_world));
+      write_config(TARGET_ALL_SLICES, SLICE_TREE_MASK, 12'd0, 64'hFFFF);
+      write_pruning(-1, domain_list[0], '1);
+      for (int s = 0; s < SLICES; s++)
+        write_group(s, group_list[0], 16'(1) << $urandom_range(15));
+    endtask
+
+    // Keeps a descriptor offered in every cycle
+    task stream(int cycles = 1);
+      repeat (cycles) begin
+        while (send_queue.size() < 4)
+          send(make_descriptor(PROFILE_SINGLE));
+        tick();
+      end
+    endtask
+
+    task stream_to_read(output longint accept_cycle);
+      int reads;
+      reads = board.next_read;
+      while (board.next_read == reads)
+        stream();
+      accept_cycle = cycle;
+    endtask
+
+    // The read goes ahead of the queued descriptors, to be taken in read_cycle.
+    task stream_read_at(longint read_cycle, bit [255:0] read);
+      if (cycle == read_cycle - 1)
+        send_queue.push_front(with_reserved(read));
+      stream();
+    endtask
+
+    // rst_n falls at the given phase of a cycle and stays low for low_cycles.
+    // The read is timed so that its response rises at edge E<response_edge>,
+    // before the fall or after it.
+    task reset_window_round(real phase, int response_edge, int low_cycles, int gap, bit [255:0] read);
+      longint accept_cycle;
+      longint latency;
+      longint fall;
+      longint read_cycle;
+      longint last_accepted;
+      int     early_transfers;
+      int     response_at;
+      int     edge_number;
+
+      build_window_world();
+      stream(gap);
+
+      // Read latency under the same traffic
+      send(read);
+      stream_to_read(accept_cycle);
+      while (!resp_valid && cycle < accept_cycle + 100)
+        stream();
+      latency = cycle - accept_cycle;
+
+      fall       = cycle + 24;
+      read_cycle = fall + ((phase < 0.5) ? 1 : 0) + response_edge - latency;
+      while (cycle < fall - 1)
+        stream_read_at(read_cycle, read);
+      reset_phase   = phase;
+      reset_request = 1'b0;
+
+      // Offers go on through E5 and the edges after it
+      early_transfers = 0;
+      response_at     = 0;
+      do begin
+        last_accepted = accepted;
+        stream_read_at(read_cycle, read);
+        edge_number = reset_edge();
+        if (accepted != last_accepted && edge_number >= 1 && edge_number <= 4)
+          early_transfers++;
+        if (resp_valid && resp_ready && edge_number >= 1)
+          response_at = edge_number;
+      end while (edge_number < 7);
+      send_queue.delete();
+      while (cycle < fall + low_cycles - 1)
+        tick();
+      reset_request = 1'b1;
+      tick();
+      note($sformatf("reset at %0d%% of a cycle: E1 in cycle %0d, %0d descriptors at E1 to E4",
+                     $rtoi(phase * 100.0 + 0.5), low_edge_cycle, early_transfers));
+      note($sformatf("read response due at E%0d %s", response_edge + 1,
+                     (response_at > 0) ? $sformatf("taken at E%0d", response_at) : "not taken"));
+      wait_ready();
+      check_first_access($sformatf("reset at %0d%% of a cycle", $rtoi(phase * 100.0 + 0.5)));
+    endtask
+
+    function bit [255:0] tree_mask_read(int slice);
+      return pack_config(1'b0, 3'(slice + 1), SLICE_TREE_MASK, 12'd0, 64'd0);
+    endfunction
+
+    task test_reset_window();
+      real        phases         [10] = '{0.10, 0.35, 0.60, 0.90, 0.10, 0.35, 0.60, 0.90, 0.60, 0.35};
+      int         response_edges [10] = '{4, 4, 4, 4, 3, 5, 2, 1, 3, 4};
+      int         low_cycles     [10] = '{8, 8, 8, 8, 12, 8, 20, 40, 8, 8};
+      bit [255:0] lookup_read;
+      bit [255:0] top_read;
+      bit [255:0] reads          [10];
+
+      // Reads of the slices, the lookup and the top, which answers itself
+      lookup_read = pack_config(1'b0, TARGET_LOOKUP, LOOKUP_TREE_ROOT, 12'd0, 64'd0);
+      top_read    = pack_config(1'b0, TARGET_TOP, TOP_STATUS, 12'd0, 64'd0);
+      for (int i = 0; i < 10; i++)
+        case (i)
+          2, 5, 7: reads[i] = lookup_read;
+          8, 9:    reads[i] = top_read;
+          default: reads[i] = tree_mask_read(i % SLICES);
+        endcase
+
+      open_links();
+      ingress_percent = 100;
+      valid_percent   = 100;
+      offer_in_reset  = 1'b1;
+      for (int i = 0; i < 10; i++)
+        reset_window_round(phases[i], response_edges[i], low_cycles[i], 4 + 3 * i, reads[i]);
+
+      // Checked traffic after the last reset
+      reset_phase    = 0.5;
+      offer_in_reset = 1'b0;
+      build_window_world();
+      for (int i = 0; i < 4; i++) begin
+        stream(24);
+        read_config(3'(i + 1), SLICE_TREE_MASK, 12'd0);
+      end
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: scan shift with free inputs
+    // ------------------------------------------------------------------------
+
+    // Inputs run free while scan_en is high, as a queue manager that shifts
+    // its own chains may drive them. The port models ignore the block from
+    // then until the flush of the next reset.
+    task scan_shift(int cycles);
+      int most;
+      for (int k = 0; k < SLICES; k++) begin
+        shift_pulses[k] = 0;
+        shift_copies[k] = 0;
+      end
+      ports_ignored = 1'b1;
+      scan_en       = 1'b1;
+      tick(cycles);
+      scan_en = 1'b0;
+      tick(4);
+      most = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        note($sformatf("scan shift: link %0d took %0d credit pulses and sent %0d copies", k,
+                       shift_pulses[k], shift_copies[k]));
+        if (shift_pulses[k] > most)
+          most = shift_pulses[k];
+      end
+      if (most < 64)
+        fail($sformatf("scan shift: at most %0d credit pulses on one link, fewer than 64", most));
+    endtask
+
+    task test_scan_noise();
+      open_links();
+      ingress_percent = 25;
+      valid_percent   = 90;
+      build_world(PROFILE_MULTICAST);
+      traffic_burst(100);
+      drain();
+
+      // Shift, then a minimum reset
+      scan_shift(400);
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_TOP, TOP_STATUS, 12'd0, 64'd0));
+      wait_ready();
+      check_first_access("minimum reset after scan shift");
+
+      // Tables zero and traffic checked again
+      read_table_samples();
+      build_world(PROFILE_MULTICAST);
+      traffic_burst(150);
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Construction and dispatch
     // ------------------------------------------------------------------------
 
@@ -2582,6 +2842,8 @@ package mdf_bench_pkg;
       desc_data             = '0;
       resp_ready            = 1'b0;
       copy_credit           = '0;
+      scan_en               = 1'b0;
+      scan_in               = '0;
 
       cycle                 = 0;
       errors                = 0;
@@ -2610,26 +2872,21 @@ package mdf_bench_pkg;
       last_response         = '0;
       ingress_percent       = 25;
       valid_percent         = 100;
+      reset_phase           = 0.5;
+      low_edge_cycle        = 0;
+      rst_n_sampled         = 1'b0;
+      ports_ignored         = 1'b0;
       for (int k = 0; k < SLICES; k++) begin
         link_was_up[k]     = 1'b0;
         link_rise_cycle[k] = 0;
+        shift_pulses[k]    = 0;
+        shift_copies[k]    = 0;
       end
       clear_world();
     endfunction
 
-    task run();
-      $display("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
-
-      // Reset from power-up, first access in the first ready cycle
-      driving        = 1'b1;
-      driving_packet = pack_config(1'b0, TARGET_TOP, TOP_STATUS, 12'd0, 64'd0);
-      tick(RESET_CYCLES + 4);
-      reset_request  = 1'b1;
-      wait_ready();
-      check_first_access("power-up reset");
-      tick(8);
-
-      case (test_name)
+    task run_test(string name);
+      case (name)
         "workload":     test_workload();
         "latency":      test_latency();
         "config_order": test_config_order();
@@ -2640,11 +2897,56 @@ package mdf_bench_pkg;
         "tables":       test_tables();
         "random":       test_random();
         "counters":     test_counters();
+        "reset_window": test_reset_window();
+        "scan_noise":   test_scan_noise();
         default: begin
-          fail($sformatf("unknown test %s", test_name));
+          fail($sformatf("unknown test %s", name));
           end_run();
         end
       endcase
+    endtask
+
+    // A second test in the same run starts from the settings of a new run
+    // and a minimum reset.
+    task start_next_test(string name);
+      $display("test %s from cycle %0d", name, cycle);
+      credit_noise(0);
+      open_links();
+      for (int k = 0; k < SLICES; k++)
+        link_manager[k].stale_pulse_cycle = -1;
+      response_mode        = RESPONSE_ALWAYS;
+      response_low_percent = 0;
+      gap_percent          = 0;
+      offer_in_reset       = 1'b0;
+      ingress_percent      = 25;
+      valid_percent        = 100;
+      reset_block(RESET_CYCLES, pack_config(1'b0, TARGET_TOP, TOP_STATUS, 12'd0, 64'd0));
+      wait_ready();
+      check_first_access($sformatf("reset before test %s", name));
+      tick(8);
+    endtask
+
+    task run();
+      string next_test;
+      $display("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
+
+      // Reset from power-up, first access in the first ready cycle
+      driving        = 1'b1;
+      driving_packet = pack_config(1'b0, TARGET_TOP, TOP_STATUS, 12'd0, 64'd0);
+      tick(RESET_CYCLES + 4);
+      reset_request  = 1'b1;
+      wait_ready();
+      check_first_access("power-up reset");
+      tick(8);
+      run_test(test_name);
+
+      // Sign-off takes twelve runs at most, so a run may hold two tests.
+      if ($value$plusargs("then=%s", next_test)) begin
+        test_name = {test_name, " then ", next_test};
+        start_next_test(next_test);
+        run_test(next_test);
+      end
+      end_run();
     endtask
 
   endclass

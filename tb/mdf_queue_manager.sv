@@ -58,6 +58,13 @@ package mdf_queue_manager_pkg;
       this.grant_percent = grant_percent;
     endfunction
 
+    // The queue manager's own state is lost after it shifted its chains.
+    function void restart();
+      granted      = 0;
+      occupied     = 0;
+      link_sampled = 1'b0;
+    endfunction
+
     function int free_entries();
       return entries - granted - occupied;
     endfunction

@@ -55,15 +55,27 @@ module mdf_tb;
   string    test_name;
   int       seed;
   real      period_ns;
+  int       period_ps;
+  int       high_ps;
 
   task automatic run_clock();
-    int period_ps;
-    int high_ps;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ps   = period_ps / 2;
     forever begin
       #(high_ps * 1ps) clk = 1'b1;
       #((period_ps - high_ps) * 1ps) clk = 1'b0;
+    end
+  endtask
+
+  // rst_n changes at the bench's phase of the cycle, counted from the rising
+  // edge. A phase of one half is the falling edge, where it changes at once.
+  task automatic drive_reset(bit level, real phase);
+    int delay_ps;
+    delay_ps = ($rtoi(phase * period_ps + 0.5) + high_ps) % period_ps;
+    if (delay_ps == 0) begin
+      rst_n = level;
+    end else begin
+      fork
+        #(delay_ps * 1ps) rst_n = level;
+      join_none
     end
   endtask
 
@@ -75,6 +87,8 @@ module mdf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
     void'($urandom(seed));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps   = period_ps / 2;
 
     clk         = 1'b0;
     rst_n       = 1'b0;
@@ -93,8 +107,10 @@ module mdf_tb;
   end
 
   always @(posedge clk) begin
-    if (bench != null)
+    if (bench != null) begin
       bench.check_ready_stable(desc_ready);
+      bench.sample_reset(rst_n);
+    end
   end
 
   // Inputs change at the falling edge, half a cycle clear of the sampling edge
@@ -107,11 +123,14 @@ module mdf_tb;
       bench.copy_data    = copy_data;
       bench.copy_link_up = copy_link_up;
       bench.step();
-      rst_n       = bench.rst_n;
+      if (bench.rst_n != rst_n)
+        drive_reset(bench.rst_n, bench.reset_phase);
       desc_valid  = bench.desc_valid;
       desc_data   = bench.desc_data;
       resp_ready  = bench.resp_ready;
       copy_credit = bench.copy_credit;
+      scan_en     = bench.scan_en;
+      scan_in     = bench.scan_in;
       -> bench.cycle_done;
     end
   end
