@@ -186,8 +186,9 @@ changes the top's flow, not its constraints, so that the top keeps to the
 budgets that flat timing and the port budget check count. L3 to L5 came from
 reading release 1.2 as a hand-off to chip integration. L3 changes the
 partitions' flow sets, their views and the top's flow, and gives the view
-comparison a bound. L4 changes the hand-off, and L5 the top's netlist. Low
-severity means a cost in area or a tidiness fault that no check sees.
+comparison a bound. L4 changes the hand-off, and L5 the top's netlist. L10
+and L11 change the RTL after layout. Low severity means a cost in area or a
+tidiness fault that no check sees.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,29 @@ severity means a cost in area or a tidiness fault that no check sees.
        drew more power at TT than the cells had; the flow keeps the walk as
        an option that no level sets (specification, section 11).
      - Trials 14b to 14f and 14h; open
+   * - L10
+     - The descriptor port accepted a packet in the cycle in which the
+       intake's reset was asserted. ``desc_ready`` is a register of the
+       intake that only the top's local reset clears, one register after
+       the distribution stage, so with ``desc_valid`` held high a transfer
+       completed at E5, the fifth edge that samples ``rst_n`` low, and the
+       intake's reset then dropped the packet. ``resp_valid`` had the same
+       structure.
+     - high
+     - ``desc_ready`` and ``resp_valid`` are also cleared by the
+       distribution register, so the last transfer after the fall completes
+       at E4 (specification, section 6, and interface, section 7).
+     - ``+then=reset_window``, which fails at E5 on the RTL before the
+       change
+   * - L11
+     - With ``scan_en`` high every clock gate is open, and in RTL simulation
+       the slice's link credit counter counted each pulse on
+       ``copy_credit``. A queue manager that shifts its own chains drives
+       those pulses at random, and after 63 pulses with no copy sent the
+       assertion ``credit_no_overflow`` stopped the simulation, although a
+       reset after the shift clears the counter.
+     - medium
+     - The assertions of the slice are off while ``scan_en`` is high and
+       stay off until the next reset of two cycles with ``scan_en`` low.
+     - ``+then=scan_noise``, which stops on ``credit_no_overflow`` on the
+       RTL before the change
