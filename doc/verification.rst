@@ -97,7 +97,8 @@ Run                             Cycles   Checks
                                          and at the end.
 ==============================  =======  ===================================================================
 
-The twelve runs take about 5.9 s together at the top level (Verilator 5.046).
+The twelve runs take about 3.9 s of simulation together at the top level
+(Verilator 5.046, ``make function-top`` at commit d392fa1).
 The checks added for the mutant survivors are described below.
 
 - Table edges. Before a reset the bench writes rows 0, 1, 99, 100, 127, 128
@@ -251,6 +252,13 @@ The bench leaves the gaps below.
 - ``scan_en`` is raised only in ``+then=scan_noise``. The RTL holds no scan
   chains, so in RTL simulation it only opens the clock gates, and shifting
   through the chains is left to the scan shift simulation.
+- While ``scan_en`` is high and until the reset after it, ``+then=scan_noise``
+  ignores every output. It prints the copies sent during the shift and fails
+  only when no link has taken 64 credit pulses, because on a netlist
+  ``copy_valid`` carries chain data during the shift.
+- A response taken at E1 to E4 of a reset while the scoreboard expects no read
+  is printed and not checked, since it can answer a read accepted after the
+  fall.
 - Each random run has one fixed seed, so a run explores the same traffic every
   time.
 - The slice's assertions are armed at the first reset, so they check nothing
