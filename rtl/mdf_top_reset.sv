@@ -6,11 +6,10 @@
 module mdf_top_reset (
   input  logic clk,
   input  logic rst_n,
+  output logic sync_rst_n,
   output logic partition_rst_n,
   output logic local_rst_n
 );
-
-  logic sync_rst_n;
 
   mdf_reset_sync u_sync (
     .clk         (clk),
