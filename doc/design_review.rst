@@ -341,8 +341,11 @@ tidiness fault that no check sees.
        structure.
      - high
      - ``desc_ready`` and ``resp_valid`` are also cleared by the
-       distribution register, so the last transfer after the fall completes
-       at E4 (specification, section 6, and interface, section 7).
+       synchronizer's output, so the last transfer after the fall completes
+       at E3 (specification, section 6, and interface, section 7). With the
+       distribution register instead, the west strip's gates on its net took
+       the lookup's reset path to 273.1 ps at global route against the
+       flow's 230 ps bound (a top route run at commit f1e963c).
      - ``+then=reset_window``, which fails at E5 on the RTL before the
        change
    * - L11

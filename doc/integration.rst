@@ -151,7 +151,7 @@ A reset clears the whole block and its tables. Within the time that
 BonettePass-MDF interface, section 7, gives, ``desc_ready``, ``resp_valid``,
 ``copy_valid`` and ``copy_link_up`` go low and ``copy_credit`` is ignored. The
 descriptor port can still accept a packet, and the response port can still
-deliver a response, at the first 4 rising edges that sample ``rst_n`` low, or 5
+deliver a response, at the first 3 rising edges that sample ``rst_n`` low, or 4
 if the synchronizer resolves late. A response delivered then is valid. Every
 other read, and every descriptor accepted after the fall or in flight at it, is
 lost without a response. Copies sent before ``copy_link_up`` falls were sent

@@ -114,7 +114,7 @@ The checks added for the mutant survivors are described below.
   descriptors is offered, and ``rst_n`` falls from 6 cycles before the first
   offer to 30 cycles after it, so that every packet meets the reset at every
   stage from the intake to the response port. Packets accepted after the fall
-  are lost, and a response delivered at the first 4 edges that sample
+  are lost, and a response delivered at the first 3 edges that sample
   ``rst_n`` low is checked when the scoreboard expects one. The first packet after the reset writes half 1 of a pruning row,
   and the reads after it show the staging registers, rows 0 and the drop
   counters as reset left them.
