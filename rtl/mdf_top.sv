@@ -25,7 +25,7 @@ module mdf_top
   output logic [47:0]             scan_out
 );
 
-  logic                    sync_rst_n;
+  logic                    port_rst_n;
   logic                    partition_rst_n;
   logic                    local_rst_n;
   logic                    init_done_all;
@@ -63,7 +63,7 @@ module mdf_top
   mdf_top_reset u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
-    .sync_rst_n      (sync_rst_n),
+    .port_rst_n      (port_rst_n),
     .partition_rst_n (partition_rst_n),
     .local_rst_n     (local_rst_n)
   );
@@ -74,7 +74,7 @@ module mdf_top
   mdf_top_intake u_intake (
     .clk           (clk),
     .rst_n         (local_rst_n),
-    .sync_rst_n    (sync_rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
@@ -104,7 +104,7 @@ module mdf_top
   mdf_top_response u_response (
     .clk           (clk),
     .rst_n         (local_rst_n),
-    .sync_rst_n    (sync_rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .collect_valid (collect_valid),
     .collect_data  (collect_data),

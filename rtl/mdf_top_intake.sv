@@ -8,7 +8,7 @@ module mdf_top_intake
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  sync_rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  desc_valid,
   output logic                  desc_ready,
@@ -40,10 +40,9 @@ module mdf_top_intake
   assign skid_load       = push & head_valid & ~head_pop;
   assign skid_valid_next = (skid_valid & ~head_pop) | skid_load;
 
-  // desc_ready also closes on the synchronized reset, which falls two edges
-  // before rst_n here, so that the port is closed in every cycle in which this
-  // buffer's reset is asserted. The distribution register is not used, because
-  // its net into the lookup's rst_n is held to the lookup's reset budget.
+  // desc_ready also closes on the ports' synchronized reset, which falls two
+  // edges before rst_n here, so that the port is closed in every cycle in
+  // which this buffer's reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -52,7 +51,7 @@ module mdf_top_intake
     end else begin
       head_valid <= skid_valid | push | (head_valid & ~head_pop);
       skid_valid <= skid_valid_next;
-      desc_ready <= init_done_all & ~skid_valid_next & sync_rst_n;
+      desc_ready <= init_done_all & ~skid_valid_next & port_rst_n;
     end
   end
 

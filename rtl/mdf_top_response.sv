@@ -8,7 +8,7 @@ module mdf_top_response
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  sync_rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  collect_valid,
   input  logic [DATA_WIDTH-1:0] collect_data,
@@ -27,15 +27,14 @@ module mdf_top_response
   assign response_load = collect_valid | answer_valid;
   assign response_done = resp_valid & resp_ready;
 
-  // resp_valid also closes on the synchronized reset, which falls two edges
-  // before rst_n here, so that no response is offered in a cycle in which this
-  // buffer's reset is asserted. The distribution register is not used, because
-  // its net into the lookup's rst_n is held to the lookup's reset budget.
+  // resp_valid also closes on the ports' synchronized reset, which falls two
+  // edges before rst_n here, so that no response is offered in a cycle in
+  // which this buffer's reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
     end else begin
-      resp_valid <= (response_load | (resp_valid & ~resp_ready)) & sync_rst_n;
+      resp_valid <= (response_load | (resp_valid & ~resp_ready)) & port_rst_n;
     end
   end
 

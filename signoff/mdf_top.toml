@@ -104,7 +104,7 @@ max_delay_ns = 0.941
 scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asynchronous and enters the two-flop reset synchronizer u_reset.u_sync"
+reason = "rst_n is asynchronous and enters the two-flop reset synchronizers u_reset.u_sync and u_reset.u_port_sync"
 
 # ----------------------------------------------------------------------------
 # Scan
