@@ -340,12 +340,15 @@ tidiness fault that no check sees.
        intake's reset then dropped the packet. ``resp_valid`` had the same
        structure.
      - high
-     - ``desc_ready`` and ``resp_valid`` are also cleared by the
-       synchronizer's output, so the last transfer after the fall completes
-       at E3 (specification, section 6, and interface, section 7). With the
-       distribution register instead, the west strip's gates on its net took
-       the lookup's reset path to 273.1 ps at global route against the
-       flow's 230 ps bound (a top route run at commit f1e963c).
+     - ``desc_ready`` and ``resp_valid`` are also cleared by a second
+       synchronizer of ``rst_n``, so the last transfer after the fall
+       completes at E3 (specification, section 6, and interface, section 7).
+       Two other mends were laid out and dropped. With the distribution
+       register clearing them, the lookup's reset path read 273.1 ps at
+       global route against the flow's 230 ps bound (commit f1e963c). With
+       the first synchronizer's output, placement drew it and the
+       distribution register to the west edge, and ``u_slice1/rst_n`` read
+       386.3 ps against 290 ps (commit 9aca25f).
      - ``+then=reset_window``, which fails at E5 on the RTL before the
        change
    * - L11

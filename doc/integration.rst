@@ -152,7 +152,7 @@ BonettePass-MDF interface, section 7, gives, ``desc_ready``, ``resp_valid``,
 ``copy_valid`` and ``copy_link_up`` go low and ``copy_credit`` is ignored. The
 descriptor port can still accept a packet, and the response port can still
 deliver a response, at the first 3 rising edges that sample ``rst_n`` low, or 4
-if the synchronizer resolves late. A response delivered then is valid. Every
+if a synchronizer resolves late. A response delivered then is valid. Every
 other read, and every descriptor accepted after the fall or in flight at it, is
 lost without a response. Copies sent before ``copy_link_up`` falls were sent
 against granted credits and are complete, but the remaining copies of a partly

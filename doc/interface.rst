@@ -357,7 +357,7 @@ until 6 cycles after its rise at the latest.
 During reset, ``desc_ready``, ``resp_valid``, ``copy_valid`` and
 ``copy_link_up`` are low and ``copy_credit`` is ignored. The descriptor port can
 still accept a packet, and the response port can still deliver a response, at
-the first 3 rising edges of ``clk`` that sample ``rst_n`` low (4 if the
+the first 3 rising edges of ``clk`` that sample ``rst_n`` low (4 if a
 synchronizer resolves late). A response delivered then is valid. Every other
 read, and every descriptor accepted after the fall or in flight at it, is lost
 without a response. Copies that left before reset reached the slice stand, and

@@ -250,11 +250,14 @@ value is opened by the local reset. Such a bank is then reset whatever its
 enable does.
 
 The intake's ``desc_ready`` register and the response buffer's ``resp_valid``
-register are also cleared by the synchronizer's output, two edges ahead of the
-top level's local reset. Neither port can therefore complete a transfer in a
-cycle in which the logic behind it is in reset. The distribution register is
-not used for this, because its path into the lookup's ``rst_n`` is held to the
-lookup's reset budget (section 8.4).
+register are also cleared by a second two-flop synchronizer of ``rst_n``,
+two edges ahead of the top level's local reset. Neither port can therefore
+complete a transfer in a cycle in which the logic behind it is in reset, even
+when the two synchronizers resolve one edge apart. The ports have a
+synchronizer of their own because loads in the west strip on the first one
+draw it and the distribution register to the west edge, away from the
+partitions' ``rst_n`` pins, whose paths are held to the reset budgets
+(section 8.4).
 
 The minimum length of the low pulse on ``rst_n`` is 8 cycles of a running
 ``clk``. It is counted below over the whole chain, including the ``init_done``
