@@ -298,26 +298,26 @@ returns of u_slice1 and u_slice3, which missed by 0.9 and 1.9 ps at the top's
 collector registers. The hold budgets of 0 ps stay as they are. In the after
 columns, from signoff-03, every group of every instance meets hold at FF.
 
-The second budgets are unchanged in release 1.3. Flat timing in the release
-run signoff-04 (``runs/flat-04.rst``) gives the worst slack of each instance
-below in ps, in ``func`` and ``shift``, setup at SS and hold at FF.
+The second budgets are unchanged in release 1.4. Flat timing in the release
+run signoff-06 (``runs/signoff-06.rst``) gives the worst slack of each
+instance below in ps, in ``func`` and ``shift``, setup at SS and hold at FF.
 
 ==========  ===========  ===========  ===========  ===========
 Instance    Func setup   Func hold    Shift setup  Shift hold
 ==========  ===========  ===========  ===========  ===========
-top         23.8         15.1         836.0        15.1
-u_lookup    122.5        8.7          6293.5       8.7
-u_slice0    63.5         6.5          6345.4       6.5
-u_slice1    63.5         6.5          6321.0       6.5
-u_slice2    63.5         6.5          6347.9       6.5
-u_slice3    63.5         6.5          6322.1       6.5
+top         25.5         10.8         834.6        10.8
+u_lookup    122.5        8.7          6330.3       8.7
+u_slice0    63.5         6.5          6366.1       6.5
+u_slice1    33.9         6.5          6292.9       6.5
+u_slice2    63.5         6.5          6371.5       6.5
+u_slice3    63.5         6.5          6325.6       6.5
 ==========  ===========  ===========  ===========  ===========
 
-The port budget check passes in signoff-04 at SS and FF. At SS the largest
-share of the slices is 306.3 ps of 320 for the station, 230.7 of 310 for the
-reset, 513.2 of 520 for the credit, 689.1 of 700 for the link and 182.0 of 200
-for the return, and the lookup's request takes 168.8 of 230 and its reset
-210.3 of 250.
+The port budget check passes in signoff-06 at SS and FF. At SS the largest
+share of the slices is 314.7 ps of 320 for the station, 241.6 of 310 for the
+reset, 518.2 of 520 for the credit, 663.7 of 700 for the link and 199.5 of 200
+for the return, and the lookup's request takes 192.4 of 230 and its reset
+215.9 of 250.
 
 5 Port budgets in shift
 =======================

@@ -317,9 +317,9 @@ tidiness fault that no check sees.
        second extracts the first round's own routing and repairs hold on it,
        to 10 ps at the top, 5 ps in the slice and misses only in the lookup.
        The top's first round repairs misses only (specification, section 12).
-     - Trial 14a (``runs/release-14.rst``): 571 hold delay cells at the top;
-       flat timing, the view comparison and the port budget pass. No
-       release run yet.
+     - Trial 14a (``runs/release-14.rst``) and run signoff-06: 686 hold
+       delay cells at the top against 1,692 in release 1.3; flat timing, the
+       view comparison and the port budget pass.
    * - L9
      - Most of the partitions' hold delay cells sit on scan hops between
        clock groups whose clock paths part near the root: 1,796 of the

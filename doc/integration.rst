@@ -112,30 +112,28 @@ flat range of the top registers starts above the sign-off mean.
 ===============================================  =================  ==============
 Figure                                           Value              Run
 ===============================================  =================  ==============
-Top registers, mean arrival from ``clk``         362.2 ps           signoff-04
-Top port registers, farthest from that mean      38.5 ps            signoff-04
-Top registers, earliest to latest (flat)         350.4 to 447.1 ps  signoff-04
-Slice clock ports                                177.5 to 186.6 ps  signoff-04
-Slice registers, mean from the slice port        230.5 ps           signoff-04
-Slice port registers, farthest from that mean    19.3 ps            signoff-04
-Lookup clock port                                196.8 ps           signoff-04
-Latest sink over both levels                     447.1 ps           signoff-04
-Skew over both levels                            96.7 ps            signoff-04
+Top registers, mean arrival from ``clk``         384.3 ps           signoff-06
+Top port registers, farthest from that mean      30.6 ps            signoff-06
+Top registers, earliest to latest (flat)         391.3 to 455.6 ps  signoff-06
+Slice clock ports (flat)                         191.7 to 205.3 ps  signoff-06
+Slice registers, mean from the slice port        230.5 ps           signoff-06
+Slice port registers, farthest from that mean    19.3 ps            signoff-06
+Lookup clock port (flat)                         215.4 ps           signoff-06
+Latest sink over both levels                     462.3 ps           signoff-06
+Skew over both levels                            71.0 ps            signoff-06
 ===============================================  =================  ==============
 
 The insertion delay from the tap to the registers of the parser and of the
 queue manager must equal the block's insertion delay from the tap, which is the
 wire from the tap to ``clk`` plus the mean arrival of the top registers in the
 table. The east-edge registers arrive at about the same time, because the slice
-port arrival and the slice mean add up to about 408 to 417 ps, against 350.4
-to 447.1 ps at the top's own registers. Any difference between the block's
+port arrival and the slice mean add up to about 422 to 436 ps, against 391.3
+to 455.6 ps at the top's own registers. Any difference between the block's
 latency and a neighbour's is taken from the budget of the ports between them.
-At FF the latest sink over both levels is 282.1 ps and the skew 55.8 ps (run
-signoff-04). In release 1.2 (run signoff-03) the skew was 70.5 ps at SS: the
-top's registers now start earlier, at 350.4 against 391.0 ps, while the
-latest sink moved from 461.0 to 447.1 ps, which leaves 3.3 ps to the 100 ps
-limit. The insertion delay is shared between the levels as
-BonettePass-MDF specification, section 7, describes.
+At FF the latest sink over both levels is 290.4 ps and the skew 52.0 ps (run
+signoff-06). In release 1.3 (run signoff-04) the skew was 96.7 ps at SS, with
+the top's registers from 350.4 to 447.1 ps. The insertion delay is shared
+between the levels as BonettePass-MDF specification, section 7, describes.
 
 4 Reset and link-up
 ===================
@@ -236,19 +234,20 @@ below. They are estimates, because the SRAM power comes from abstract models.
 ==========  ======  ================================  ==============
 Level       Share   Worst static drop                 Run
 ==========  ======  ================================  ==============
-mdf_lookup  1%      0.96%                             signoff-01
-mdf_slice   1%      0.38%                             signoff-01
-mdf_top     2%      0.98% (VDD), 0.82% (VSS)          signoff-01
+mdf_lookup  1%      0.78% (VDD), 0.90% (VSS)          signoff-06
+mdf_slice   1%      0.52% (VDD), 0.33% (VSS)          signoff-06
+mdf_top     2%      0.98% (VDD), 0.82% (VSS)          signoff-06
 ==========  ======  ================================  ==============
 
-The sign-off command models each partition as one node tied to its M6
-supply pins, so the top's figure is the drop to the partition pins and leaves
-the partition's own drop out. Added at the worst partition, the lookup, the
-two levels come to 0.96% + 0.98% = 1.94% on VDD, within the 3% limit. With one
-feed point a bump and M9 straps every 25 um, the top read 2.81% on VDD and
-3.33% on VSS (run top-route-02). The thin M9 strap beside each point carried
-most of that drop, and VSS was worse because its bump grid, offset by half a
-pitch, had 24 bumps on the die against 35 for VDD.
+The sign-off command models each partition as one node tied to its M6 supply
+pins, so the top's figure is the drop to the partition pins and leaves the
+partition's own drop out. The two levels are summed rail by rail, the top's
+drop plus the worst partition's on the same rail, which is the lookup on both:
+0.98% + 0.78% = 1.76% on VDD and 0.82% + 0.90% = 1.72% on VSS, within the 3%
+limit. With one feed point a bump and M9 straps every 25 um, the top read
+2.81% on VDD and 3.33% on VSS (run top-route-02). The thin M9 strap beside
+each point carried most of that drop, and VSS was worse because its bump grid,
+offset by half a pitch, had 24 bumps on the die against 35 for VDD.
 
 7 Scan
 ======
@@ -320,9 +319,9 @@ setup and at an ideal edge for hold, and every data input carries a
 ``max_transition`` of 80 ps, which the top must hold at the pin. A partition's
 LEF and Liberty are written from the database that the flow names for it, and
 the origin column of the manifest gives the stage that wrote each file. In
-signoff-04 both partitions' views came from their routed databases with their
+signoff-06 both partitions' views came from their routed databases with their
 extracted SPEF, and the top was balanced on them. ``make handoff``
-gathered and read back every view of the release run signoff-04 (32 passed,
+gathered and read back every view of the release run signoff-06 (32 passed,
 0 failed). The Liberty views list
 ``VDD`` and ``VSS`` as plain input pins, and the netlists carry no supply
 connections.
@@ -509,6 +508,11 @@ request and reset groups now read worse in their views than in flat timing,
 because the views take setup at 80 ps while the top's edges at those pins are
 sharper. The full table is ``build/handoff/flat/view_trust.txt``.
 
+In release 1.4 (run signoff-06) the partitions were laid out again, with
+release 1.3's figures, and the top is new. The largest difference is then
++26.6 ps, on the hold of the copy links at FF in both modes, and +17.4 ps in
+``func`` at SS.
+
 ``make check-view-trust-negative`` gives the slices a fast view that carries
 the slow corner's delays, as a view written with both corners loaded once
 did. The comparison then fails on the hold of every slice's link and return
@@ -518,12 +522,11 @@ it too, on the credits and the scan ports at up to 47.8 ps (trial 13a).
 9 Sign-off state
 ================
 
-Release 1.3 is the layout of run signoff-04, a ``make signoff`` from a clean
-checkout (runs/release-13.rst). Every level's whole sign-off run gives SIGNOFF PASS, and so do the partitions'
-release runs; the top's release run of that invocation failed on its record
-check alone, as the README gives. Every one of the project's own
-checks passes, flat timing in both modes at both corners, the port budget at
-SS and FF and the view comparison at its bound of 30 ps among them. The
-pending list is empty. The latest of the top's port registers comes 38.5 ps
-after the top's mean at SS, against 47.05 ps. The sign-off state and what is
-still open are given in the README.
+Release 1.4 is the layout of run signoff-06, one ``make signoff`` of commit
+fde259d (runs/signoff-06.rst). Every level's whole sign-off run and release
+run gives SIGNOFF PASS. Every one of the project's own checks passes, flat
+timing in both modes at both corners, the port budget at SS and FF and the
+view comparison at its bound of 30 ps among them. The pending list is empty.
+The latest of the top's port registers comes 30.6 ps after the top's mean at
+SS, against 47.05 ps. The sign-off state and what is still open are given in
+the README.

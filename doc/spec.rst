@@ -737,9 +737,8 @@ also moves a chain end that lies more than 10 ps before the median. In trial
 14d the walk took the slice from 1,334 hold delay cells to 537, but its scan
 hops were 60% longer, and the slice's cells drew 0.042 mW more at TT on the
 workload (12.626 against 12.584 mW), more than the hold delay cells had
-drawn (0.033 mW). No level uses either walk in release 1.4, whose power at
-TT may be higher at no level than in release 1.3 (release 1.4 record,
-sections 3 and 5).
+drawn (0.033 mW). No level uses either walk in release 1.4 (release 1.4
+record, sections 3 and 5).
 
 12 Routing and cell mix
 =======================

@@ -48,7 +48,7 @@ flat-04,all levels,flat timing and clock tree over both levels of signoff-02 pas
 top-route-05,mdf_top,6_final in a trial build (read gates of slice enables delayed one BUFx4; reset bound; ECO trim found nothing); flow hold -0.9 ps at SS; flat func SS top +28.3 ps and port budget pass against the partitions of signoff-02,36.8,0.0,-0.9,0,0,961.0,5937,,e982802
 signoff-03,mdf_slice,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27) and release PASS (28),13.0,0.0,6.8,0,0,3027.4,18678,59.9,00d40b0
 signoff-03,mdf_lookup,6_final and GDS from a clean checkout (equal by SHA-256 to signoff-01); whole sign-off run PASS (27) and release PASS (28),153.9,0.0,6.2,0,0,1342.8,8800,61.7,00d40b0
-signoff-03,mdf_top,6_final and GDS from a clean checkout with the read-gate delay, reset bound and ECO hold margin of 22 ps; whole sign-off run PASS (29) and release PASS (30),35.5,0.0,12.2,0,0,1032.9,6923,,00d40b0
+signoff-03,mdf_top,6_final and GDS from a clean checkout with the read-gate delay and reset bound and ECO hold margin of 22 ps; whole sign-off run PASS (29) and release PASS (30),35.5,0.0,12.2,0,0,1032.9,6923,,00d40b0
 flat-05,all levels,flat timing and clock tree over both levels of signoff-03 (pass in both modes at both corners; func SS setup at the top +24.0 ps; skew 70.5 ps); port budget passes,24.0,,6.8,,,,,,00d40b0
 release13-run1,mdf_slice,6_final and GDS from a clean checkout; whole sign-off run PASS (27); release run stopped,12.7,0.0,6.5,0,0,3032.5,18746,60.0,c91d62c
 release13-run1,mdf_lookup,6_final and GDS from a clean checkout; whole sign-off run PASS (27) and release PASS (28),122.5,0.0,3.8,0,0,1347.2,8856,61.9,c91d62c
@@ -72,3 +72,11 @@ trial-14e,mdf_top,4_cts by hand with the scan chains threaded down the clock tre
 trial-14f,mdf_lookup,6_final by hand with the scan chains threaded down the clock tree; 662 hold delay cells (813); sign-off 27 passed and record FAIL (setup and wire length); power 28.916 mW against 28.903,80.8,0.0,7.5,0,0,1336.2,8705,61.4,748ca28
 trial-14g,mdf_top,stopped by hand in the route stage (top on the walked partitions with 0 ps tree and route hold margins); 373 hold delay cells at the tree stage,2.9,0.0,1.5,,,928.1,5703,3.0,748ca28
 trial-14h,mdf_slice,4_cts by hand with the nearest-first walk down the clock tree; 452 hold delay cells at the tree stage,3.2,0.0,5.0,,,2967.5,17860,58.7,748ca28
+release14-run1,mdf_slice,6_final and GDS from an empty build folder (the partitions' flow step alone); whole sign-off run PASS (27) and release PASS (28) in make signoff at d392fa1,11.8,0.0,6.5,0,0,3032.5,18746,70.4,f1e963c
+release14-run1,mdf_lookup,6_final and GDS from an empty build folder (the partitions' flow step alone); whole sign-off run PASS (27) and release PASS (28) in make signoff at d392fa1,122.5,0.0,6.7,0,0,1347.2,8856,71.7,f1e963c
+release14-run1,mdf_top,5_route; stopped by hand in the first ECO round (reset path into the lookup 273.1 ps at global route against the flow's 230 ps bound and 245.4 ps on the routed extraction); figures at global route,-52.9,-52.9,13.1,0,0,1024.2,6406,3.3,f1e963c
+release14-run2,mdf_top,global route; stopped by hand in the route stage (u_slice1/rst_n 386.3 ps at global route against the flow's 290 ps bound with the distribution register at the west edge),-96.3,-220.9,12.0,0,,1019.1,6339,3.3,9aca25f
+signoff-06,mdf_slice,6_final and GDS of release 1.4 in one make signoff (stages of release14-run1 found up to date); whole sign-off run PASS (27) and release PASS (28),11.8,0.0,6.5,0,0,3032.5,18746,70.4,fde259d
+signoff-06,mdf_lookup,6_final and GDS of release 1.4 in one make signoff (stages of release14-run1 found up to date); whole sign-off run PASS (27) and release PASS (28),122.5,0.0,6.7,0,0,1347.2,8856,71.7,fde259d
+signoff-06,mdf_top,6_final and GDS of release 1.4 in one make signoff with the ports' own reset synchronizer and two ECO rounds; 686 hold delay cells; whole sign-off run PASS (29) and release PASS (30),44.3,0.0,10.8,0,0,1084.7,6754,60.1,fde259d
+flat-06,all levels,flat timing and clock tree over both levels of signoff-06 (pass in both modes at both corners; func SS setup at the top +25.5 ps; skew 71.0 ps); port budget and view comparison pass,25.5,,6.5,,,,,,fde259d

@@ -11,25 +11,24 @@ egress slice partition `mdf_slice` four times, with 18 SRAMs in all.
 
 ![Routed top level](doc/images/mdf_top.png)
 
-The picture shows the routed top level of release 1.3 (runs signoff-04 and
-signoff-05, whose layouts are equal, `runs/release-13.rst`), drawn by the
-flow's GDS stage: the lookup at half
+The picture shows the routed top level of release 1.4 (run signoff-06,
+`runs/signoff-06.rst`), drawn by the flow's GDS stage: the lookup at half
 height beside the west strip, the four slices in two columns on either side
 of the spine, and the spine from the lookup's east edge to the east edge of
 the die. SRAMs are drawn by kind, the cells as a density tint, and the labels
 are in capitals because the drawing font has no others. The outline is
 343.44 x 228.96 um (78,634 um2, 1.50:1).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the layout built from commit 595d6e0, whose RTL, constraints
-and flow its figures come from; it differs from commit cb93962, which built
-run signoff-04, only in documents and in the order of the steps of
-`make signoff`. The release run is signoff-05, one
-`make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh clone with
-`build/` linked to an empty folder and an empty home folder, from 00:27 to
-04:20 (run 8 in `runs/release-13.rst`). Its step summary reads 9 passed,
-0 failed:
+Release 1.4 is the layout built from commit fde259d, whose RTL, constraints
+and flow its figures come from. The release run is signoff-06, one
+`make signoff THREADS=8 SIGNOFF_RECORD=--record` in a clone of fde259d with
+`build/` linked to a folder under `/var/cache` and an empty home folder, from
+11:28 to 13:42. The partitions' flow steps had been run in the same build
+from an empty folder at commit f1e963c, whose partition netlists are equal
+to fde259d's, so the invocation found them up to date (`runs/signoff-06.rst`,
+section 1). Its step summary reads 9 passed, 0 failed:
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -37,73 +36,65 @@ run signoff-04, only in documents and in the order of the steps of
 | `mdf_lookup` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `mdf_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
-The `--release` runs were made in the same invocation, each with its own
-`--out` under `build/signoff/release`. The final netlists, DEF and
-parasitics of every level and the partitions' databases and views are equal
-to those of signoff-04, so the figures below, which name signoff-04, are
-those of signoff-05 too. The pending list is empty. Main has moved on since
-to release 1.4's flow (State).
+The partitions were laid out again from RTL whose synthesized part is
+unchanged, and their cells, area, wire length and slack equal release 1.3's;
+their databases were not compared with release 1.3's by hash, since that build
+is not kept. The pending list is empty.
 
-Release 1.3 changes, against release 1.2:
+Release 1.4 changes, against release 1.3:
 
-- Each partition is hardened with its data inputs at an 80 ps edge for setup
-  and an ideal edge for hold, and its Liberty views carry 80 ps as the slew
-  limit of each data input. The top buffers every net into several
-  partitions at each instance, ties each strap bit at its pin and holds every
-  partition input pin to 80 ps (specification, section 8.6).
-- `make check-view-trust` fails where a view reads better than flat timing by
-  more than 30 ps on any group, in `func` and `shift`, and
-  `make check-view-trust-negative` plants a fast view that carries the slow
-  corner's delays. In signoff-04 the largest difference is +29.2 ps (the
-  copy links' hold at FF), against +73.6 ps in release 1.2.
-- The hand-off SDC of each level, mode and corner is written from the final
-  layout with every reference resolved, and the read-back fails on an SDC
-  that reads or sources a file (`make handoff-check-negative`).
-- The ECO stage takes out the top's 24 unloaded buffers and dates its kept
-  copy, so that make does not run it again. It estimates the nets that its
-  repairs change instead of reading them as bare pins, and repairs slew a
-  second time after legalization.
-- The top's scan chains start and end on clock groups near the median
-  arrival, which keeps the chain ends within the port-register skew.
-- `make signoff` also runs `signoff run --release` at every level.
-- The layout pictures draw the floorplan in solid colours.
+- `desc_ready` and `resp_valid` are cleared by a reset synchronizer of their
+  own, two edges ahead of the top's local reset, so neither west-edge port
+  completes a transfer in a cycle in which the logic behind it is in reset.
+  The ports close after the first 3 edges that sample `rst_n` low, where the
+  descriptor port used to take a packet at the fifth (design review row L10,
+  BonettePass-MDF interface, section 7).
+- The slice's assertions are off while `scan_en` is high and until the next
+  reset of two cycles with `scan_en` low (design review row L11).
+- The testbench has two more runs, `+then=reset_window` and
+  `+then=scan_noise`, which fail on the RTL of release 1.3
+  (`doc/verification.rst`, section 2).
+- The ECO repairs hold in two rounds, the second on the first round's own
+  extraction, to 10 ps at the top (design review row L8). The top has 686
+  hold delay cells and the design 6,835, against 1,692 and 7,841 in
+  release 1.3.
 
-Release 1.2 (commit 00d40b0, run signoff-03) signed off every level too; its
-record is `runs/signoff-03.rst`.
+Release 1.3 (commit 595d6e0, runs signoff-04 and signoff-05) signed off
+every level too; its record is `runs/release-13.rst`.
 
 ## Targets and results
 
-Each figure below is from run signoff-04, whose layout signoff-05 repeats,
-unless the row names another run.
+Each figure below is from run signoff-06 unless the row names another run.
 Runs are listed in `runs/runs.csv` and recorded in `runs/`, and the sign-off
 figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off, whole run | SIGNOFF PASS | slice PASS (27), lookup PASS (27), top PASS (29) |
-| Sign-off, release run | SIGNOFF PASS | slice PASS (28), lookup PASS (28), top PASS (30), in one invocation (signoff-05) |
-| Setup, every mode and corner, extracted | no violation | slice +11.8 ps, lookup +122.5 ps, top +29.8 ps (sign-off) |
-| Hold, every mode and corner | no violation | slice +6.5 ps, lookup +6.7 ps, top +17.0 ps (sign-off) |
-| Flat timing over both levels, func and shift, SS and FF | no violation | passes; func SS setup top +23.8 ps, slices +63.5 ps, lookup +122.5 ps; worst hold slices +6.5 ps, lookup +8.7 ps, top +15.1 ps at FF (`runs/flat-04.rst`) |
-| Views against flat timing | within 30 ps on every group | +29.2 ps at most (copy links, hold at FF) |
-| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 447.1 ps at SS (282.1 ps at FF), 257.0 ps inside a slice |
-| Skew over both levels | 100 ps | 96.7 ps at SS, 55.8 ps at FF |
-| Port registers to their mean arrival | 47.05 ps | slice 19.3 ps, lookup 18.9 ps, top 38.5 ps |
-| Clock slew at TT | 60 ps | slice 31.3 ps, lookup 30.0 ps, top 17.2 ps |
+| Sign-off, release run | SIGNOFF PASS | slice PASS (28), lookup PASS (28), top PASS (30), in one invocation |
+| Setup, every mode and corner, extracted | no violation | slice +11.8 ps, lookup +122.5 ps, top +44.3 ps (sign-off) |
+| Hold, every mode and corner | no violation | slice +6.5 ps, lookup +6.7 ps, top +10.8 ps (sign-off) |
+| Flat timing over both levels, func and shift, SS and FF | no violation | passes; func SS setup top +25.5 ps, slices +33.9 ps, lookup +122.5 ps; worst hold slices +6.5 ps, lookup +8.7 ps, top +10.8 ps at FF (`runs/signoff-06.rst`) |
+| Views against flat timing | within 30 ps on every group | +26.6 ps at most (copy links, hold at FF) |
+| Insertion delay from `clk` | 595 ps, 350 ps inside a partition | 462.3 ps at SS (290.4 ps at FF), 257.0 ps inside a slice |
+| Skew over both levels | 100 ps | 71.0 ps at SS, 52.0 ps at FF |
+| Port registers to their mean arrival | 47.05 ps | slice 19.3 ps, lookup 18.9 ps, top 30.6 ps |
+| Clock slew at TT | 60 ps | slice 31.3 ps, lookup 30.0 ps, top 26.7 ps |
 | Slew at SS | 320 ps | every level passes |
 | Top routing layer | M7 | passes: signals on M2 to M7, clock on M6 and M7 |
-| Static IR drop | 1% in a partition, 2% at the top, 3% summed | slice 0.52%, lookup 0.90%, top 0.98% (VDD) and 0.82% (VSS); at most 1.76% summed |
+| Static IR drop | 1% in a partition, 2% at the top, 3% summed | slice 0.52% (VDD) and 0.33% (VSS), lookup 0.78% and 0.90%, top 0.98% and 0.82%; the top plus the worst partition on each rail, 1.76% on VDD and 1.72% on VSS |
 | Copy rate, sustained workload | at least 4.25 G copies/s | 4.2508 G copies/s (RTL and gate level) |
 | First copy after acceptance | at most 18 cycles | 15 cycles |
-| Port budgets, second set | every instance within its budget | passes at SS and FF; at SS slice station 306.3 ps of 320, credit 513.2 of 520, link 689.1 of 700, return 182.0 of 200; lookup reset 210.3 of 250 |
+| Port budgets, second set | every instance within its budget | passes at SS and FF; at SS slice station 314.7 ps of 320, credit 518.2 of 520, link 663.7 of 700, return 199.5 of 200; lookup reset 215.9 of 250 |
 | Scan shift through every chain | every bit back | 8, 8 and 48 chains pass on the final netlists |
 | Own checks' planted faults | each case fails on its fault | every case of `make checks-negative` fails on its fault, `make check-view-trust-negative` and `make handoff-check-negative` among them |
 | Hand-off views read back | every view reads | 32 passed, 0 failed |
-| Cells | about 114,000 placed (plan) | 91,521 placed over all levels and copies, taps and fill left out (slice 18,746, lookup 8,856, top 7,681) |
+| Cells | about 114,000 placed (plan) | 90,594 placed over all levels and copies, taps and fill left out (slice 18,746, lookup 8,856, top 6,754) |
+| Hold delay cells | none | top 686, lookup 813, slice 1,334 each, 6,835 over the design (`make check-hold-cells`; release 1.3 1,692 and 7,841) |
 | Plain channels | at most 12 um | 11.96 and 11.99 um |
-| SLVT share | at most 28% of cells | 3.1% over the design (top 1.0%, lookup 3.1%, slice 3.4%) |
+| SLVT share | at most 28% of cells | 3.1% over the design (top 0.6%, lookup 3.1%, slice 3.4%) |
 | Outline | at most 79,000 um2 | 78,634 um2 (343.44 x 228.96 um) |
-| Power, workload, TT | none | slice 17.8 mW, lookup 28.9 mW, block 102.9 mW (estimates) |
+| Power, workload, TT | none | slice 17.8 mW, lookup 28.9 mW, block 102.9 mW (102.86 mW against 102.91 mW in release 1.3; estimates) |
 | DRC and LVS | clean | clean at every level (the top's DRC on 161 of its 805 windows, as the sign-off deck draws them) |
 
 Figures that rest on the fakeram SRAM models, which have a typical view only,
@@ -111,7 +102,9 @@ are estimates.
 
 ## State
 
-RTL freeze is declared at commit 54ed957, and the RTL has not changed since.
+RTL freeze was declared at commit 54ed957. Since then the RTL has changed
+only to mend the faults of design review rows L10 and L11 (commits f1e963c,
+9aca25f and fde259d, of which fde259d is the mend that release 1.4 carries).
 The second port budgets were set from flat-02 and both partitions were
 hardened against them; their budget record is in `doc/constraints.rst`. The
 top is balanced on views of the routed partitions. Its west clock branch runs
@@ -121,41 +114,34 @@ same detour. The response collector's read gates enabled from a slice have
 one more clock delay buffer, and the top's flow bounds the data path into
 each partition's reset to its budget, so the top keeps to every port budget.
 Its grid and bump model meet 2%. Two ECO rounds repair the routed
-databases, the second on the first round's own extraction (since commit
-748ca28).
+databases, the second on the first round's own extraction.
 
 Still open:
 
 - The IR result rests on an assumed 16 um bump pad on a centred 50 um array,
   which chip integration must confirm.
-- The skew over both levels is 96.7 ps at SS against 100 ps (70.5 ps in
-  release 1.2): the top's registers now span 350.4 to 447.1 ps in flat
-  timing. The view comparison's largest difference is 29.2 ps against its
-  bound of 30 ps. Both are inside their limits with little room.
-- A second `make` of the flow targets in the same build rebuilt nothing
-  (`make gds-slice gds-lookup synth-top` and `make gds-top`, the flow steps of `make signoff`, printed no stage and ended in 4.8 s); a second whole `make signoff`, which runs every sign-off run and
-  check again, was not made.
-- Release 1.4, which recovers the area and power that hold repair spends,
-  is not released. In release 1.3 the top has 1,692 hold delay cells, the
-  lookup 813 and each slice 1,334, 7,841 over the design, and release 1.2
-  has 1,660 at the top and 7,538 over the design (`make check-hold-cells`,
-  `runs/release-14.rst`). Main's flow repairs hold in a second ECO round on
-  the first round's own extraction, to 10 ps at the top, where one round at
-  22 ps had put 1,129 cells in. Trial 14a, those rounds on release 1.3's
-  routed top and partitions, gave 571 hold delay cells at the top and 6,720
-  over the design, with flat timing, the view comparison and the port
-  budget passing; its top's `signoff run` had passed 26 checks and failed none
-  when this was written, with DRC, `levels`, `goals` and `record` still
-  running (the record must fail, since the layout changed). No `make signoff` of release
-  1.4 has run, so none of its targets is met yet, the power of every level
-  at TT from the release run among them.
-- A walk down the clock tree as the scan chains' order took the slice from
-  1,334 hold delay cells to 537 (trial 14d), but raised the slice's power at
-  TT from 17.784 to 17.826 mW and the lookup's from 28.903 to 28.916 mW, so
-  no level uses it; the partitions' scan hops and the slice's station
-  inputs keep their cells.
+- The view comparison's largest difference is 26.6 ps against its bound of
+  30 ps, and the slice's station, credit and return groups take 314.7 of
+  320 ps, 518.2 of 520 ps and 199.5 of 200 ps of their port budgets. Each is
+  inside its limit with little room.
+- The lookup's cells, area, wire and slack equal release 1.3's, but its
+  power at TT reads 28.9045 mW against 28.9029 mW. The workload's activity, which the top's
+  changed RTL feeds, is the only input that differs; the cause was not
+  traced further.
+- The partitions keep release 1.3's hold delay cells: 4,080 on scan hops
+  inside a level over the design and 182 on each slice's station inputs
+  (`runs/release-14.rst`). A walk down the clock tree as the scan chains'
+  order took the slice from 1,334 hold delay cells to 537 (trial 14d), but
+  raised the slice's power at TT from 17.784 to 17.826 mW and the lookup's
+  from 28.903 to 28.916 mW, so no level uses it.
 - The ECO's step that takes out unneeded hold delay cells found none in
-  signoff-04 or in trial 14a, so it has not yet removed a cell in a flow run.
+  signoff-04, trial 14a or signoff-06, so it has not yet removed a cell in a
+  flow run.
+- The second synchronizer's two flops sit about 100 um apart, its first
+  stage beside the first synchronizer and its second in the west strip, so
+  the wire between them eats into the time that a metastable first stage has
+  to settle. No MTBF figure is computed for either synchronizer.
+- A second whole `make signoff` in the same build was not made.
 - The testbench's known weaknesses are in `doc/verification.rst`.
 
 ## Layout of the repository
