@@ -224,5 +224,6 @@ gate-level simulation ran the two new testbench runs with the others on the
 synthesized and final netlists of every level, from three random starts and
 from all ones, and they passed. The lookup's power changed with its layout unchanged, and the cause was not
 traced. CI (``.ci/run`` with an empty home folder, clean clone) passed with
-9 passed, 0 failed on commit d392fa1 (442 s) and on commit 8692b9e (472 s),
-which carries the RTL of fde259d.
+9 passed, 0 failed on commit d392fa1 (442 s), on commit 8692b9e (472 s),
+which carries the RTL of fde259d, and on commit e3abf88, which adds this
+record (370 s).
